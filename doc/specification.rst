@@ -1,0 +1,339 @@
+Arran-BPU specification
+=======================
+
+Arran-BPU paints lidar points with camera semantics for an AGV perception SoC. Points
+enter on the core clock and are broadcast to four identical camera partitions
+(``arran_cam``). Each partition projects a point into its camera's image. In pass one it
+keeps the nearest depth of each image cell in a z-buffer. In pass two it gathers class
+scores from its camera's segmentation map, drops occluded points and returns the winning
+class with the point's bird's-eye-view (BEV) cell. The top (``arran_bpu``) counts those
+results in a class histogram and streams it out on request. The block is built in ASAP7
+at 1.06 GHz.
+
+The ports, packets and reset behaviour are in :doc:`interface`. This page gives the
+arithmetic exactly, so that the reference model (``model/arran_model_pkg.sv``) and the RTL
+agree bit for bit, then the memories, pipeline, test structure, clocking and floorplan.
+
+Arithmetic
+----------
+
+All operations below are on integers. ``>>>`` is an arithmetic shift right, which rounds
+towards minus infinity. No intermediate value overflows its stated width for any input.
+
+Projection
+~~~~~~~~~~
+
+A point holds ``x``, ``y`` and ``z`` as signed 16-bit integers (Q8.8 metres). Camera
+``c`` holds a 3 x 4 matrix ``P`` of signed 18-bit coefficients (Q8.10). For row ``r`` =
+0, 1, 2:
+
+.. code-block:: text
+
+   acc[r] = P[r][0]*x + P[r][1]*y + P[r][2]*z + (P[r][3] << 8)     (36-bit signed)
+   q[r]   = acc[r] >>> 10                                            (26-bit signed, Q18.8)
+
+``q[0]`` is ``u*w``, ``q[1]`` is ``v*w`` and ``q[2]`` is the depth ``w``, all in units of
+1/256. The software folds the intrinsics and extrinsics into ``P``, so that
+``u = q[0]/q[2]`` and ``v = q[1]/q[2]`` are pixel coordinates.
+
+Depth test
+~~~~~~~~~~
+
+The point is in front of the camera when ``128 <= q[2] <= 65535`` (0.5 m to just under
+256 m). Otherwise it is dropped. The depth ``d = q[2][15:0]`` is then an unsigned 16-bit
+integer (Q8.8).
+
+Reciprocal
+~~~~~~~~~~
+
+``p`` is the position of the leading one of ``d`` (7 to 15). The depth is normalized to
+``m = d << (15 - p)``, so ``m[15] = 1``, and a 64-entry table gives a first estimate of
+``2^31 / m`` from ``i = m[14:9]``. One Newton step refines it:
+
+.. code-block:: text
+
+   T[i] = floor(2^23 / (129 + 2*i))          (16-bit unsigned, i = 0 to 63)
+   e    = m * T[i]                            (32-bit unsigned)
+   f    = (2^32 - e) >> 15                    (17-bit unsigned)
+   r    = (T[i] * f) >> 16                    (17-bit unsigned, about 2^31 / m)
+
+For example ``d = 256`` (1 m) gives ``p = 8``, ``m = 32768``, ``i = 0``, ``T = 65027``,
+``e = 2130771968``, ``f = 66045``, ``r = 65532``.
+
+Pixel coordinates
+~~~~~~~~~~~~~~~~~
+
+The pixel coordinates are kept with four fractional bits:
+
+.. code-block:: text
+
+   u4 = (q[0] * r) >>> (12 + p)               (product 43-bit signed)
+   v4 = (q[1] * r) >>> (12 + p)
+
+The point is on the image when ``0 <= u4 <= 2031`` and ``0 <= v4 <= 1007``, that is when
+its top-left bilinear neighbour ``(u0, v0) = (u4 >> 4, v4 >> 4)`` lies in columns 0 to
+126 and rows 0 to 62, so that all four neighbours exist. Otherwise it is dropped. The
+fractions are ``fu = u4[3:0]`` and ``fv = v4[3:0]``.
+
+BEV cell
+~~~~~~~~
+
+The grid origin ``(ox, oy)`` is signed Q8.8 and the scale ``s`` unsigned Q4.12 (cells per
+metre):
+
+.. code-block:: text
+
+   col = ((x - ox) * s) >>> 20                (x - ox: 17-bit signed, product 34-bit)
+   row = ((y - oy) * s) >>> 20
+
+The point is inside the grid when ``0 <= col <= 63`` and ``0 <= row <= 63``. Otherwise it
+is dropped in both passes. The cell is ``cell = row*64 + col`` (``{row[5:0], col[5:0]}``).
+
+Z-buffer
+~~~~~~~~
+
+The z-buffer holds one depth for each 2 x 2 pixel cell, 64 x 32 cells. For a point on the
+image, ``zx = u0 >> 1`` (0 to 63) and ``zy = v0 >> 1`` (0 to 31). A cleared cell holds
+``16'hFFFF``.
+
+* Pass one: ``zbuf[zy][zx] = min(zbuf[zy][zx], d)``.
+* Pass two: the point is visible when ``d <= zbuf[zy][zx] + 64`` (a tolerance of 0.25 m,
+  computed in 17 bits). An occluded point is dropped.
+
+Gather and class
+~~~~~~~~~~~~~~~~
+
+A visible pass-two point reads the four pixels ``(u0 + dx, v0 + dy)``, ``dx, dy`` in
+{0, 1}, of its camera's map. With ``score(x, y, c)`` the 4-bit score of class ``c``:
+
+.. code-block:: text
+
+   W(0,0) = (16 - fu) * (16 - fv)      W(1,0) = fu * (16 - fv)
+   W(0,1) = (16 - fu) * fv             W(1,1) = fu * fv
+   S[c]   = sum over dx, dy of W(dx,dy) * score(u0 + dx, v0 + dy, c)     (12-bit, at most 3,840)
+   class  = the c with the largest S[c]; the lowest c among equals
+
+The result is ``(class, cell)``, and the histogram count ``H[cell][class]`` is increased
+by one, saturating at 255.
+
+Memories
+--------
+
+Each macro sits behind a wrapper that multiplexes functional and BIST requests and
+registers them, so every macro pin is driven from a flop. A request presented in cycle
+``t`` is taken into the wrapper at edge ``t+1`` and by the macro at edge ``t+2``. Read
+data is valid after edge ``t+2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Count
+     - Organization
+   * - Z-buffer
+     - ``arran_rf_128x64``
+     - ``fakeregfile_128x64`` (1R1W)
+     - 4 a partition
+     - Macro ``zy[4:3]``, address ``{zy[2:0], zx[5:2]}``, depth lane ``zx[1:0]`` in bits
+       ``16*lane+15:16*lane``, written by bit mask.
+   * - Segmentation map
+     - ``arran_sram_256x128``
+     - ``fakeram_256x128`` (single port)
+     - 8 a partition
+     - Bank ``{y[0], x[0]}`` (row and column parity), macro ``2*bank + y[5]``, address
+       ``{y[4:1], x[6:3]}``, pixel ``x[2:1]`` in bits ``32*k+31:32*k``.
+   * - Histogram
+     - ``arran_sram_256x128``
+     - ``fakeram_256x128`` (single port)
+     - 8 at the top
+     - Two cells a word, in ``HIST_BANKS`` banks by a hash of row and column (below).
+
+The four pixels of a bilinear neighbourhood have all four parities, so each map bank
+serves exactly one of them and a point reads one word from each bank in one cycle. The
+map writer pairs two beats (eight pixels of one row) into one full word for each of the
+two banks of that row's parity, because the macro has no write mask.
+
+Map fail flags and BIST numbering: bits 7:0 of ``bist_fail`` are the map macros in the
+order above (``2*bank + y[5]``), bits 11:8 the z-buffer macros 0 to 3.
+
+Histogram banks
+~~~~~~~~~~~~~~~
+
+A word holds cells ``2j`` and ``2j+1``, cell ``2j`` in bits 63:0 and ``2j+1`` in bits
+127:64, class ``c`` at bits ``8c+7:8c`` of each half. With ``row`` and ``col`` the
+cell's coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HIST_BANKS``
+     - Bank
+     - Address within the bank
+     - Macro
+   * - 8
+     - ``row[2:0] ^ col[3:1]``
+     - ``{row[5:0], col[5:4]}`` (8 bits)
+     - the bank
+   * - 4
+     - ``row[1:0] ^ col[2:1]``
+     - ``{row[5:0], col[5:3]}`` (9 bits)
+     - ``2*bank + address[8]``, word ``address[7:0]``
+
+A run of cells along either grid axis therefore spreads over every bank. A bank is single
+port, so it completes one read-modify-write every two cycles. Updates to one word that
+arrive in one cycle are merged into one, and a later update to a word that is still in
+flight merges with it.
+
+Pipeline and latency
+--------------------
+
+One point a cycle in both passes. The budget from ``pt_tdata`` to the histogram macro's
+write, with no contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Level
+     - Cycles
+   * - Ingress register, decode, skid buffer
+     - top
+     - 2
+   * - Broadcast repeater register in the spine
+     - top
+     - 1
+   * - Partition input register and FIFO bypass
+     - partition
+     - 1
+   * - Projection, 3 x 4 multiply and add
+     - partition
+     - 4
+   * - Reciprocal, table and Newton step
+     - partition
+     - 6
+   * - Pixel coordinates and image bounds
+     - partition
+     - 3
+   * - Z-buffer read and occlusion test, map read and select in parallel
+     - partition
+     - 3
+   * - Bilinear weights and class sums
+     - partition
+     - 3
+   * - Argmax
+     - partition
+     - 2
+   * - Partition output register
+     - partition
+     - 1
+   * - Spine repeater register
+     - top
+     - 1
+   * - Crossbar and bank queue
+     - top
+     - 2
+   * - Macro read, increment, write
+     - top
+     - 3
+   * - Total
+     -
+     - 32
+
+The limit is 40 cycles. The BEV cell is computed beside the projection.
+
+The z-buffer's compare-and-write loop closes in one cycle. A write reaches the macro two
+edges after the read of the same point, so two write stages are in flight when a later
+point reads. The stored depth is replaced by the newest in-flight write to the same word
+and the same depth lane, if any, and compared with the new depth; the smaller is written
+under the lane's mask. At SS with the 10% derate on the typical-only register file this
+loop is estimated at about 780 of the 943 ps, the tightest one-cycle path. The map read
+path (macro access, 2:1 macro select, 4:1 pixel select, 4 x 4 corner select, about 600
+ps) comes next.
+
+Partition flow control
+~~~~~~~~~~~~~~~~~~~~~~
+
+Packets wait in the partition's input FIFO and issue into the pipeline in order, one a
+cycle. The head issues unless one of these holds:
+
+* it is a pass-two point and the map is not loaded;
+* the output queue and the results in flight could exceed the output queue's room;
+* it is a clear with the z-buffer bit, which first waits for the pipeline to empty, then
+  clears the z-buffer (128 cycles) and then issues as a marker;
+* it is a pass packet that ends pass two, which waits for the pipeline to empty, releases
+  the map and then issues;
+* a hardware clear is running.
+
+Configuration packets take effect at issue, for every packet issued after them.
+
+BIST
+----
+
+Each partition has a March C- controller for its 12 macros and the top has one for its
+8. All macros of a controller are tested in parallel at core speed, with the elements
+
+.. code-block:: text
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+over addresses 0 to 255, where 0 is an all-zero word and 1 an all-one word. A register
+file takes part at addresses 0 to 127 only, in the same order. That is 2,560 operations,
+so a run takes under 3,000 cycles, well inside the 20,000-cycle limit.
+
+Each read is compared with the expected word, and a mismatch sets that macro's sticky
+fail flag. The signature is a 32-bit modular multiple-input signature register (the
+structure of Lecture 25, Built-In Self-Testing Pattern Generation and Response
+Compaction, section Multiple-Input Signature Register). Its characteristic polynomial is
+``x^32 + x^22 + x^2 + x + 1``, which is primitive. The lecture gives no polynomial of
+degree 32, so this one is taken from standard tables and checked by
+``tests/check_misr_polynomial.py``. The register starts at all ones and, in each cycle
+that carries read data, takes
+
+.. code-block:: text
+
+   fold(k)   = XOR of the 32-bit slices of macro k's read word
+   in        = XOR over macros k of rotate_left(fold(k), 3*k)
+   next      = {sig[30:0], 1'b0} ^ (sig[31] ? 32'h00400007 : 0) ^ in
+
+The macros are numbered as their fail flags, and a macro that is not read in a cycle
+contributes 0 to ``in``. A fault-free run gives the same signature in
+all four partitions.
+
+``bist_mode`` is synchronized into ``clk``. The wrappers' multiplexers switch only while
+the controllers are idle, and a controller clears when ``bist_mode`` falls.
+
+Test
+----
+
+Full scan with synchronous resets. Each partition has 6 chains on its own scan ports and
+the top has 4, so 28 chains in all, each at most 1,500 flops and within 5% of the others
+of its level. Flops are swapped to scan flops after the floorplan and stitched by
+placement. A chain that passes between ``npu_clk`` and ``clk`` flops gets a lockup
+latch. The TAP is not scanned.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+   * - ``clk``
+     - 0.943 ns
+     - func, bist
+   * - ``clk``
+     - 10 ns
+     - shift, capture
+   * - ``npu_clk``
+     - 1.25 ns
+     - func, bist (``clk`` drives its flops in test mode)
+   * - ``tap_tck``
+     - 20 ns
+     - every mode
+
+The three clocks are asynchronous to each other. Setup uncertainty is 28 ps on ``clk``
+and ``tap_tck`` and 35 ps on ``npu_clk``, hold uncertainty 8 ps.
