@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and
+the plan, and again later on the map-set rules. Each row is a case that failed on the
+plan as it then stood, the fix now in :doc:`specification` and :doc:`interface`, and the
+bench run or flow run that shows the fix holds. Bench runs are named by their plusargs
+(``tb/README.rst`` lists them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A readout or clear right behind a point started before that point's update was
+       written, because the partitions looked idle while the point was still in the
+       broadcast stage.
+     - serious
+     - Clear and readout travel through every partition as in-order markers. The top acts
+       only when all four markers are back and its own queues are empty, and a histogram
+       clear waits for the last readout beat.
+     - ``+test=review``: a point followed in the next cycle by a readout, a clear or a
+       pass change, in every bank.
+   * - DR-2
+     - Two points on neighbouring cells of one z-buffer word in successive cycles: the
+       second forwarded the whole masked word of the first and lost its own lane.
+     - serious
+     - Forwarding per word and per depth lane, newest match first, over both in-flight
+       write stages.
+     - ``+test=review``: back-to-back points on all four lanes of one word in every order
+       and on one lane repeatedly, then pass two.
+   * - DR-3
+     - A pass-two point could read a map still in flight, or the next frame's map could
+       overwrite the current one during pass one. Map beats could be lost when
+       ``map_ready`` fell.
+     - serious
+     - A map-loaded flag per partition, set by a complete map and released when pass two
+       ends. Pass-two points wait for it and map writes wait while it is set.
+       ``map_ready`` follows the credit rule.
+     - ``+test=review``: pass two right after the last map beat, the next frame's map
+       during pass one, map backpressure with random ``seg_tvalid``.
+   * - DR-4
+     - A reset of one domain in the middle of a map left the writer's beat count and half
+       word, so the next map was written out of step. After ``rst_n`` alone the tail of a
+       map was taken as a new one.
+     - serious
+     - Each queued beat carries a first-beat flag that restarts the writer. A map counts
+       only with ``seg_tlast`` on beat 2,048. Both sides of the queue are flushed by a
+       handshake.
+     - ``+test=resets``: each reset alone at odd and even beats at minimum length, then a
+       clean map and pass two; early and missing ``seg_tlast``.
+   * - DR-5
+     - ``rst_n`` alone from a random start, with ``tap_tck`` stopped, left ``test_mode``
+       and ``bist_mode`` unknown.
+     - serious
+     - ``rst_n`` also clears the TAP's mode register asynchronously, through a reset
+       synchronizer on ``tap_tck``.
+     - ``+test=resets`` with ``tap_tck`` stopped; the four-state reset simulation.
+   * - DR-6
+     - ``scan_en`` registered at the partition edge arrived a cycle late and was itself
+       scanned. Held at 1 in the flow's constraints it left shift hold unrepaired.
+     - serious
+     - Static controls and scan ports are buffered nets, never registered or scanned. The
+       flow's constraints leave ``scan_en`` and ``test_mode`` free.
+     - Scan shift simulation through every chain; sign-off timing in shift and capture.
+   * - DR-7
+     - Top IR drop with each bump taken as one point read about 2.9% at 1.25 times the
+       power, against a 2.25% share.
+     - serious
+     - Each bump feeds the mesh over its pad footprint. The split is 0.4% in the
+       partition and 2.0% at the top.
+     - Sign-off IR at both levels, and the BIST-workload IR run.
+   * - DR-8
+     - A point seen by two cameras sent two updates to one word in a cycle, and points
+       along one grid axis fell into one bank, so the histogram fell to half a point a
+       cycle.
+     - serious
+     - A hashed bank index (row and column bits XORed). Same-word updates of one cycle are
+       merged, and later updates merge with one still in flight.
+     - ``+test=workload``: ray-ordered streams along x and y, a same-cell stream and
+       points seen by several cameras, with points per cycle printed.
+   * - DR-9
+     - A core sized from the synthesized area at 54% ends at 56 to 60% once scan, hold
+       buffers and repair are added.
+     - serious
+     - Utilization is measured on the routed partition, and the core is sized from the
+       expected routed area and redone from the first placed run.
+     - ``tests/check_layout.py`` on the placed partition in CI, and on the routed one at
+       sign-off.
+   * - DR-10
+     - The z-buffer loop, not the map read, is the tightest one-cycle path, and a late
+       register-file clock takes its margin.
+     - minor
+     - The loop is named as the critical path. Register files, compare logic and wrapper
+       flops are placed together, with balanced clocks.
+     - Placed and routed timing reports of the loop in ``runs/``.
+   * - DR-11
+     - A point at u 127.5 or v 63.5 needed neighbours in column 128 or row 64.
+     - minor
+     - A point is on the image only if ``(u0, v0)`` lies in columns 0 to 126 and rows 0
+       to 62.
+     - ``+test=review``: points on every image border.
+   * - DR-12
+     - Points outside the 64 x 64 BEV grid wrapped into a far cell.
+     - minor
+     - A grid-bounds drop beside the cell index.
+     - ``+test=review``: points just outside each grid edge.
+   * - DR-13
+     - Memories kept power-up or BIST contents after reset, so pass one never wrote and
+       pass two rejected every point.
+     - minor
+     - ``rst_n`` starts a hardware clear of the z-buffers and the histogram, with
+       ``pt_tready`` low until it ends. ``rst_n`` is required after BIST.
+     - ``+test=review`` and ``+test=bist``: traffic in the first cycle ``pt_tready`` rises
+       after reset, and after BIST then reset.
+   * - DR-14
+     - A TAP reset or new instruction during BIST dropped ``bist_mode`` asynchronously,
+       so macro inputs captured mixed values and controllers set stale fail flags.
+     - minor
+     - ``bist_mode`` is synchronized into ``clk``. The multiplexers switch only while the
+       controllers are idle, and the controllers clear when ``bist_mode`` falls.
+     - ``+test=bist``: BIST interrupted by ``tap_trst_n``, then run again to a pass.
+   * - DR-15
+     - ``rst_n`` alone in mid-readout ended the packet without ``hist_tlast``.
+     - minor
+     - The truncated packet is specified in :doc:`interface`.
+     - ``+test=resets``: ``rst_n`` during readout, then a full readout.
+   * - DR-16
+     - After power-up with no map in progress, the flush rule discarded the first map, so
+       one camera ran a frame ahead of the others for good, or pass two hung.
+     - serious
+     - A set counter on the NPU side. After ``rst_n`` alone, beats are discarded only when
+       a set of four maps was started, and then up to the end of that set. Nothing is
+       discarded after ``npu_rst_n`` or at power-up.
+     - ``+test=maps``: the first set after power-up is used in full.
+   * - DR-17
+     - A reset of one domain part-way through a set of four maps hung pass two (the
+       restarted set found its first camera still loaded) or left one camera a frame
+       behind.
+     - serious
+     - Maps are reset by set. After ``rst_n`` alone the rest of a started set is
+       discarded. After ``npu_rst_n`` alone the top releases every camera loaded from the
+       unfinished set (new partition input ``map_unload``) and the NPU resends the set.
+     - ``+test=maps``: each reset alone part-way through a set, then pass two.
+
+Changes to the plan
+-------------------
+
+DR-17 adds the partition input ``map_unload`` and a set counter on each side of the map
+queue. The change was checked against the same cases before it was written into
+:doc:`interface`: a set restarted after ``npu_rst_n`` finds every camera of that set free,
+and a set cut by ``rst_n`` alone is dropped whole, so each frame's four maps still come
+from one set. A map write that meets a pass-two read after ``map_unload`` waits for the
+read (:doc:`interface`, "Ordering and shared resources").
