@@ -186,7 +186,8 @@ unsigned 4-bit value. ``seg_tdest`` on the first beat of a packet selects the ca
 A map counts only when ``seg_tlast`` is 1 on beat 2,048 exactly. A packet that ends
 early, or runs past 2,048 beats, is written as far as it goes and does not count: its
 camera's map is then not loaded, and the map must be sent again. Beats after the 2,048th
-of a long packet are discarded.
+of a long packet are discarded, and so are beats that follow a last beat without a new
+first beat.
 
 Maps are taken in stream order from one queue. A map waits while its camera still holds
 a loaded map, and every map behind it waits too. A camera's map is loaded when its whole

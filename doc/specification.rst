@@ -299,7 +299,10 @@ that carries read data, takes
 
 The macros are numbered as their fail flags, and a macro that is not read in a cycle
 contributes 0 to ``in``. A fault-free run gives the same signature in
-all four partitions.
+all four partitions and in the histogram's controller, ``32'h9983F49E``. With solid
+backgrounds every fold of a good read is 0, so that value is the register stepped 1,280
+times from all ones, and any wrong read bit moves it. Which macro failed is told by the
+fail flags, not the signature.
 
 ``bist_mode`` is synchronized into ``clk``. The wrappers' multiplexers switch only while
 the controllers are idle, and a controller clears when ``bist_mode`` falls.
@@ -337,3 +340,54 @@ Clocks
 
 The three clocks are asynchronous to each other. Setup uncertainty is 28 ps on ``clk``
 and ``tap_tck`` and 35 ps on ``npu_clk``, hold uncertainty 8 ps.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle. The partitions sit at the four corners, ``u_cam2`` and
+``u_cam3`` in R0 along the south edge and ``u_cam0`` and ``u_cam1`` mirrored (MX) along
+the north edge, so every partition's pins face the spine between them. The two
+partitions of one edge stand at most 12 um apart. The spine holds the top logic and the
+eight histogram macros, which stand in mirrored pairs between the partitions' result
+pins, west of the keep-out. A 25 um square keep-out for the SoC's thermal sensor and
+process monitor is centred on the spine's centre line at 70% of the die width from the
+west edge and blocks placement and routing on M1 to M7. The map queue sits east of it,
+near the ``seg_*`` pins. The point broadcast and the result crossbar route around it.
+
+Point, readout, TAP and scan pins lie at the west end of the spine and the
+segmentation-map pins at the east end. Partition pins lie in the middle third of the
+spine-facing edge.
+
+Inside a partition the map macros stand in four mirrored pairs, one pair a bank, each pair
+facing a channel that holds its bank's select logic. The z-buffer register files sit
+beside the pixel stage with the compare logic and the wrapper flops, with their clock
+pins balanced to those flops. Macros stand upright (R0 or MY), because their pins are on
+M4 at the left edge.
+
+Sizes
+~~~~~
+
+A partition holds 12,360 um2 of macros (8 x 16.72 x 84 um and 4 x 8.36 x 33.6 um). The
+first estimate of its cells is 4,200 um2 after synthesis, plus 1,000 to 2,000 um2 for the
+scan swap, hold buffers at the 1,680 macro inputs and timing repair. At the 54%
+utilization target, measured on the routed partition (cells, taps and macros over the
+core, without fill), the core is then about 268 x 128 um. The macros are 84 um tall, so
+the spine is about 109 um tall and the die about 548 x 365 um. These figures are redone
+from the first placed run (:ref:`measured-sizes`).
+
+Signals use M1 to M6 in a partition and M1 to M7 at the top. M8 and M9 carry power only.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails, M5 vertical and M6 horizontal straps, and M5
+straps over the macros' M4 supply pins. Its supply pins are its M6 straps. The top adds
+M7 straps and an M8 and M9 mesh fed from bumps on a 50 um array, VDD and VSS
+alternating, so each rail has one bump per 5,000 um2. Each bump feeds the mesh over its
+pad footprint.
+
+The static IR-drop limit is 3% per rail at 1.25 times the pass-two power. Drop is linear
+in current, so at the workload's own power the two levels together may drop 2.4%. The
+partition, fed over all its M6 straps, gets 0.4% and the top 2.0%; their drops add. In
+the analysis each 256x128 macro draws 2.4 mW and each 128x64 macro 1.6 mW (121.6 mW in
+all, estimates). A second analysis uses the BIST workload, with every macro cycling.
