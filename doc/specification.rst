@@ -58,7 +58,7 @@ Reciprocal
    r    = (T[i] * f) >> 16                    (17-bit unsigned, about 2^31 / m)
 
 For example ``d = 256`` (1 m) gives ``p = 8``, ``m = 32768``, ``i = 0``, ``T = 65027``,
-``e = 2130771968``, ``f = 66045``, ``r = 65532``.
+``e = 2130804736``, ``f = 66045``, ``r = 65532``.
 
 Pixel coordinates
 ~~~~~~~~~~~~~~~~~
