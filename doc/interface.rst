@@ -198,8 +198,10 @@ camera order, before any map of the next frame. A stream that breaks this rule (
 for one camera within a set) stalls once the queue's head waits for a camera that holds a
 map which pass two will not release, and stays stalled until ``rst_n`` or ``npu_rst_n``.
 
-Maps are counted in sets of four on the NPU side. A set starts with the first map after
-reset, or after the fourth map of the previous set.
+Maps are counted in sets of four, on the NPU side and again on the core side. Only maps
+that count (exactly 2,048 beats) are counted, so a map that is sent again after a bad one
+stays in its frame's set. A set starts with the first map after reset, or after the
+fourth map of the previous set.
 
 Resets
 ------
@@ -245,6 +247,12 @@ After a reset the NPU side handles the stream as follows.
   NPU side: beats up to and including the ``seg_tlast`` that ends the set's fourth map.
   The first map of the next set is then taken normally. This keeps every camera's map of
   one frame together.
+
+At power-up ``rst_n`` and ``npu_rst_n`` must both be asserted, because only ``npu_rst_n``
+clears the NPU side's set counter. When both resets overlap, in either order, the
+outcome is that of ``npu_rst_n``, with nothing discarded. The window in which
+``seg_tready`` can stay 1 after a reset is asserted applies to ``npu_rst_n`` as well, and
+beats taken in it count towards the set.
 
 A reset shorter than its minimum length has no specified outcome. Both clocks must run
 during ``rst_n`` and ``npu_rst_n``. ``rst_n`` is required after BIST and before functional

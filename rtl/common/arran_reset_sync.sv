@@ -1,0 +1,21 @@
+// Reset synchronizer, asserted asynchronously and released on clk
+
+module arran_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  output logic rst_out_n
+);
+
+  logic capture;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      capture <= 1'b0;
+      rst_out_n <= 1'b0;
+    end else begin
+      capture <= 1'b1;
+      rst_out_n <= capture;
+    end
+  end
+
+endmodule

@@ -1,0 +1,40 @@
+// Core and NPU resets, each synchronized into clk and into npu_clk_int
+
+module bpu_reset_ctrl (
+  input  logic clk,
+  input  logic npu_clk_int,
+  input  logic rst_n,
+  input  logic npu_rst_n,
+  output logic rst_core_n,
+  output logic npu_rst_core_n,
+  output logic rst_core_npu_n,
+  output logic rst_npu_n
+);
+
+  // Into clk
+  arran_sync2 u_rst_core_sync (
+    .clk(clk),
+    .d  (rst_n),
+    .q  (rst_core_n)
+  );
+
+  arran_sync2 u_npu_rst_core_sync (
+    .clk(clk),
+    .d  (npu_rst_n),
+    .q  (npu_rst_core_n)
+  );
+
+  // Into npu_clk_int
+  arran_sync2 u_rst_core_npu_sync (
+    .clk(npu_clk_int),
+    .d  (rst_n),
+    .q  (rst_core_npu_n)
+  );
+
+  arran_sync2 u_rst_npu_sync (
+    .clk(npu_clk_int),
+    .d  (npu_rst_n),
+    .q  (rst_npu_n)
+  );
+
+endmodule
