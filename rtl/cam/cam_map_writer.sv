@@ -100,8 +100,12 @@ module cam_map_writer (
   assign pop          = head_valid & ~map_loaded & (discard | ~beat_index[0] | write_taken);
   assign map_complete = write_valid & write_taken & head_last & (beat_index == 12'd2047);
 
+  // An unload also drops the rest of a map still being written, because that map belongs
+  // to the set that the NPU sends again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      beat_count <= 12'd2048;
+    end else if (unload) begin
       beat_count <= 12'd2048;
     end else if (pop && !discard) begin
       beat_count <= head_last ? 12'd2048 : beat_index + 12'd1;
