@@ -24,7 +24,7 @@ bench run or flow run that shows the fix holds. Bench runs are named by their pl
      - Clear and readout travel through every partition as in-order markers. The top acts
        only when all four markers are back and its own queues are empty, and a histogram
        clear waits for the last readout beat.
-     - ``+test=review``: a point followed in the next cycle by a readout, a clear or a
+     - ``+test=review_points``: a point followed in the next cycle by a readout, a clear or a
        pass change, in every bank.
    * - DR-2
      - Two points on neighbouring cells of one z-buffer word in successive cycles: the
@@ -32,7 +32,7 @@ bench run or flow run that shows the fix holds. Bench runs are named by their pl
      - serious
      - Forwarding per word and per depth lane, newest match first, over both in-flight
        write stages.
-     - ``+test=review``: back-to-back points on all four lanes of one word in every order
+     - ``+test=review_points``: back-to-back points on all four lanes of one word in every order
        and on one lane repeatedly, then pass two.
    * - DR-3
      - A pass-two point could read a map still in flight, or the next frame's map could
@@ -42,7 +42,7 @@ bench run or flow run that shows the fix holds. Bench runs are named by their pl
      - A map-loaded flag per partition, set by a complete map and released when pass two
        ends. Pass-two points wait for it and map writes wait while it is set.
        ``map_ready`` follows the credit rule.
-     - ``+test=review``: pass two right after the last map beat, the next frame's map
+     - ``+test=review_maps``: pass two right after the last map beat, the next frame's map
        during pass one, map backpressure with random ``seg_tvalid``.
    * - DR-4
      - A reset of one domain in the middle of a map left the writer's beat count and half
@@ -104,19 +104,19 @@ bench run or flow run that shows the fix holds. Bench runs are named by their pl
      - minor
      - A point is on the image only if ``(u0, v0)`` lies in columns 0 to 126 and rows 0
        to 62.
-     - ``+test=review``: points on every image border.
+     - ``+test=review_points``: points on every image border.
    * - DR-12
      - Points outside the 64 x 64 BEV grid wrapped into a far cell.
      - minor
      - A grid-bounds drop beside the cell index.
-     - ``+test=review``: points just outside each grid edge.
+     - ``+test=review_points``: points just outside each grid edge.
    * - DR-13
      - Memories kept power-up or BIST contents after reset, so pass one never wrote and
        pass two rejected every point.
      - minor
      - ``rst_n`` starts a hardware clear of the z-buffers and the histogram, with
        ``pt_tready`` low until it ends. ``rst_n`` is required after BIST.
-     - ``+test=review`` and ``+test=bist``: traffic in the first cycle ``pt_tready`` rises
+     - ``+test=resets`` and ``+test=bist``: traffic in the first cycle ``pt_tready`` rises
        after reset, and after BIST then reset.
    * - DR-14
      - A TAP reset or new instruction during BIST dropped ``bist_mode`` asynchronously,
@@ -137,7 +137,7 @@ bench run or flow run that shows the fix holds. Bench runs are named by their pl
      - A set counter on the NPU side. After ``rst_n`` alone, beats are discarded only when
        a set of four maps was started, and then up to the end of that set. Nothing is
        discarded after ``npu_rst_n`` or at power-up.
-     - ``+test=maps``: the first set after power-up is used in full.
+     - ``+test=mapsets``: the first set after power-up is used in full.
    * - DR-17
      - A reset of one domain part-way through a set of four maps hung pass two (the
        restarted set found its first camera still loaded) or left one camera a frame
@@ -146,7 +146,7 @@ bench run or flow run that shows the fix holds. Bench runs are named by their pl
      - Maps are reset by set. After ``rst_n`` alone the rest of a started set is
        discarded. After ``npu_rst_n`` alone the top releases every camera loaded from the
        unfinished set (new partition input ``map_unload``) and the NPU resends the set.
-     - ``+test=maps``: each reset alone part-way through a set, then pass two.
+     - ``+test=mapsets``: each reset alone part-way through a set, then pass two.
 
 Changes to the plan
 -------------------
