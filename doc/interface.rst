@@ -105,7 +105,7 @@ Top ports
      - Scan shift enable.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 28
+     - 32
      - clk
      - Scan chains (chain assignment in :doc:`specification`). ``scan_out`` is 0 while
        ``test_mode`` is 0.

@@ -310,9 +310,12 @@ the controllers are idle, and a controller clears when ``bist_mode`` falls.
 Test
 ----
 
-Full scan with synchronous resets. Each partition has 6 chains on its own scan ports and
-the top has 4, so 28 chains in all, each at most 1,500 flops and within 5% of the others
-of its level. Flops are swapped to scan flops after the floorplan and stitched by
+Full scan with synchronous resets. Each partition has 6 chains on its own scan ports,
+wired straight to ``scan_in[6k+5:6k]`` and ``scan_out[6k+5:6k]`` for ``u_cam<k>``, and
+the top has 8 on bits 31:24, so 32 chains in all, each at most 1,500 flops and within 5%
+of the others of its level. The first synthesis gave 7,799 flops in a partition (1,300 a
+chain) and 5,960 scanned flops at the top, which four chains would have held at 1,490
+each, too near the limit, so the top has eight (745 each). Flops are swapped to scan flops after the floorplan and stitched by
 placement. A chain that passes between ``npu_clk`` and ``clk`` flops gets a lockup
 latch. The TAP is not scanned.
 

@@ -37,8 +37,8 @@ module arran_tb;
   logic         tap_trst_n = 1'b1;
   logic         tap_tdo;
   logic         scan_en = 1'b0;
-  logic [27:0]  scan_in = '0;
-  logic [27:0]  scan_out;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
 
   arran_bpu dut (
     .clk        (clk),

@@ -29,11 +29,11 @@ module arran_bpu #(
   input  logic         tap_trst_n,
   output logic         tap_tdo,
   input  logic         scan_en,
-  // Bits 27:24 feed the top's own chains, which scan insertion connects.
+  // Bits 31:24 feed the top's own chains, which scan insertion connects.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [27:0]  scan_in,
+  input  logic [31:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [27:0]  scan_out
+  output logic [31:0]  scan_out
 );
 
   localparam int ADDR_BITS = 11 - $clog2(HIST_BANKS);
@@ -84,7 +84,16 @@ module arran_bpu #(
   logic [7:0]       hist_bist_fail;
   logic [31:0]      hist_bist_signature;
 
-  assign bist_done_all = (&cam_bist_done) & hist_bist_done;
+  // The five done flags are joined in a register, so the TAP's synchronizer sees one
+  // glitch-free source.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      bist_done_all <= 1'b0;
+    end else begin
+      bist_done_all <= (&cam_bist_done) & hist_bist_done;
+    end
+  end
+
   assign bist_fail_all = {hist_bist_fail, cam_bist_fail};
   assign bist_signature_all = {hist_bist_signature, cam_bist_signature};
 
@@ -310,7 +319,7 @@ module arran_bpu #(
     .scan_out       (cam_scan_out[3])
   );
 
-  assign scan_out = {4'd0, cam_scan_out} & {28{test_mode}};
+  assign scan_out = {8'd0, cam_scan_out} & {32{test_mode}};
 
   // Result queues
   logic [3:0]       head_valid;

@@ -39,10 +39,10 @@ module bpu_ingress (
     end
   end
 
+  // The data register loads every cycle and in_valid_q qualifies it, which keeps
+  // pt_tvalid off 64 enables inside its input budget.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      in_data_q <= pt_tdata;
-    end
+    in_data_q <= pt_tdata;
   end
 
   // Type decode

@@ -22,7 +22,7 @@ module latency_probe;
   logic         seg_tlast = 1'b0;
   logic         seg_tready;
   logic         tap_tdo;
-  logic [27:0]  scan_out;
+  logic [31:0]  scan_out;
 
   arran_bpu dut (
     .clk         (clk),
@@ -47,7 +47,7 @@ module latency_probe;
     .tap_trst_n  (1'b0),
     .tap_tdo     (tap_tdo),
     .scan_en     (1'b0),
-    .scan_in     (28'd0),
+    .scan_in     (32'd0),
     .scan_out    (scan_out)
   );
 

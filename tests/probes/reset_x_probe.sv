@@ -15,7 +15,7 @@ module reset_x_probe;
   logic         hist_tlast;
   logic         seg_tready;
   logic         tap_tdo;
-  logic [27:0]  scan_out;
+  logic [31:0]  scan_out;
 
   arran_bpu dut (
     .clk         (clk),
@@ -40,7 +40,7 @@ module reset_x_probe;
     .tap_trst_n  (1'b1),
     .tap_tdo     (tap_tdo),
     .scan_en     (1'b0),
-    .scan_in     (28'd0),
+    .scan_in     (32'd0),
     .scan_out    (scan_out)
   );
 
@@ -48,7 +48,7 @@ module reset_x_probe;
   always #0.625 npu_clk = ~npu_clk;
 
   // Controls that must be known
-  logic [35:0] controls;
+  logic [39:0] controls;
 
   assign controls = {pt_tready, hist_tvalid, hist_tlast, seg_tready, tap_tdo, scan_out,
                      dut.test_mode, dut.bist_mode, dut.test_mode_tck, dut.bist_mode_tck};
