@@ -1,0 +1,13 @@
+# Scan capture mode of the top
+
+set clk_period 10000
+set here [file dirname [info script]]
+source $here/clocks.sdc
+
+# Scan capture holds test mode high and scan enable low, with the npu_clk flops on clk
+set_case_analysis 1 [get_pins u_test_mode_buf?u_cell/Y]
+set_case_analysis 0 [get_pins *u_bist_mode_buf?u_cell/Y]
+set_case_analysis 0 [get_ports scan_en]
+
+set scan_clocking 1
+source $here/ports.sdc

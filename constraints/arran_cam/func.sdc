@@ -1,0 +1,12 @@
+# Functional mode of the camera partition
+
+set clk_period 943
+set here [file dirname [info script]]
+source $here/clocks.sdc
+
+# Functional mode holds the test, BIST and scan controls low
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports bist_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $here/ports.sdc

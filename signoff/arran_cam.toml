@@ -1,0 +1,66 @@
+# Arran-BPU camera partition, hardened once and placed four times at the top
+include = "signoff/arran_cam.limits.toml"
+design = "designs/arran_cam.json"
+
+[files]
+synth = "build/arran_cam/synth/netlist.v"
+def = "build/arran_cam/final.def"
+gds = "build/arran_cam/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/arran_cam/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/arran_cam/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/arran_cam/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/arran_cam/bist.sdc"]
+
+# Port budgets
+# Every partition port is registered at its edge, and the top's wires and repeaters take 60% of
+# the clk period on each side, in every mode.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into chains after placement"
+
+# Unread inputs
+# Bits 59:48 of a packet are reserved in every type. test_mode only steers the mode
+# constraints, since nothing inside the partition changes in test mode.
+[[allow]]
+what = "unread_input"
+names = [
+    "pb_data[48]", "pb_data[49]", "pb_data[50]", "pb_data[51]", "pb_data[52]", "pb_data[53]",
+    "pb_data[54]", "pb_data[55]", "pb_data[56]", "pb_data[57]", "pb_data[58]", "pb_data[59]",
+    "test_mode",
+]
+reason = "reserved packet bits, and a port kept for the mode constraints"
