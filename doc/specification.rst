@@ -394,3 +394,54 @@ in current, so at the workload's own power the two levels together may drop 2.4%
 partition, fed over all its M6 straps, gets 0.4% and the top 2.0%; their drops add. In
 the analysis each 256x128 macro draws 2.4 mW and each 128x64 macro 1.6 mW (121.6 mW in
 all, estimates). A second analysis uses the BIST workload, with every macro cycling.
+
+.. _measured-sizes:
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The first synthesis gave 33,470 cells in the partition, and 35,828 once synthesis aimed at
+80% of the period to leave the layout its margin (``runs/001-first-synthesis.rst``). The
+top, with ``HIST_BANKS`` at 4, gave 26,699 cells. Eight banks would add about 5,800 cells
+for no gain in throughput, because the four results of one point share a word and merge,
+so the top keeps four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured
+     - Run
+   * - Partition cells at synthesis
+     - 28,000
+     - 35,828 (7,799 flops)
+     - 001
+   * - Top cells at synthesis
+     - 17,000
+     - 26,699 (6,139 flops)
+     - 001
+   * - Partition cell area, placed
+     - 5,200 to 6,200 um2
+     - 6,320 um2
+     - 002
+   * - Partition core
+     - 268 x 128 um
+     - 276.48 x 132.3 um
+     - 002
+   * - Partition utilization, placed
+     - 54% routed
+     - 52.3%
+     - 002
+   * - Die
+     - 548 x 365 um
+     - 568.944 x 380.70 um
+     - 002
+   * - Spine height
+     - 109 um
+     - 111.8 um
+     - 002
+
+The partition core grew because the first placement at 268 x 128 um already reached 55%
+before the clock tree and hold repair. The die follows from two partitions and their gap
+across, and two partitions and the spine up.
