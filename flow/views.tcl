@@ -2,7 +2,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $level_dir/scan_stitch.odb
-read_sdc $::env(FLOW_SDC)
+
+# The views' own constraints leave the clock port undriven, since a timing model would add
+# that driver's delay to each of its arcs.
+read_sdc [file join [file dirname $flow_dir] constraints $level views.sdc]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

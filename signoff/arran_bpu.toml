@@ -137,7 +137,116 @@ reason = "lockup latches where a chain passes between npu_clk and clk flops"
 
 # Power
 # The top is fed from bumps on a 50 um array, VDD and VSS alternating, each over its pad's
-# footprint on the M9 straps. Their feed points follow the top's grid, so they are listed
-# with its first routed layout.
+# footprint on the M9 straps of its net. The feed points below are printed by
+# signoff/bump_sources.py from the top's settings.
 [power]
 mode = "func"
+sources.VDD = [
+    ["M9", 28.0, 17.0], ["M9", 28.0, 21.0], ["M9", 28.0, 25.0], ["M9", 28.0, 29.0],
+    ["M9", 28.0, 33.0], ["M9", 28.0, 117.0], ["M9", 28.0, 121.0], ["M9", 28.0, 125.0],
+    ["M9", 28.0, 129.0], ["M9", 28.0, 133.0], ["M9", 28.0, 217.0], ["M9", 28.0, 221.0],
+    ["M9", 28.0, 225.0], ["M9", 28.0, 229.0], ["M9", 28.0, 233.0], ["M9", 28.0, 317.0],
+    ["M9", 28.0, 321.0], ["M9", 28.0, 325.0], ["M9", 28.0, 329.0], ["M9", 28.0, 333.0],
+    ["M9", 78.0, 67.0], ["M9", 78.0, 71.0], ["M9", 78.0, 75.0], ["M9", 78.0, 79.0],
+    ["M9", 78.0, 83.0], ["M9", 78.0, 167.0], ["M9", 78.0, 171.0], ["M9", 78.0, 175.0],
+    ["M9", 78.0, 179.0], ["M9", 78.0, 183.0], ["M9", 78.0, 267.0], ["M9", 78.0, 271.0],
+    ["M9", 78.0, 275.0], ["M9", 78.0, 279.0], ["M9", 78.0, 283.0], ["M9", 78.0, 367.0],
+    ["M9", 78.0, 371.0], ["M9", 78.0, 375.0], ["M9", 128.0, 17.0], ["M9", 128.0, 21.0],
+    ["M9", 128.0, 25.0], ["M9", 128.0, 29.0], ["M9", 128.0, 33.0], ["M9", 128.0, 117.0],
+    ["M9", 128.0, 121.0], ["M9", 128.0, 125.0], ["M9", 128.0, 129.0], ["M9", 128.0, 133.0],
+    ["M9", 128.0, 217.0], ["M9", 128.0, 221.0], ["M9", 128.0, 225.0], ["M9", 128.0, 229.0],
+    ["M9", 128.0, 233.0], ["M9", 128.0, 317.0], ["M9", 128.0, 321.0], ["M9", 128.0, 325.0],
+    ["M9", 128.0, 329.0], ["M9", 128.0, 333.0], ["M9", 178.0, 67.0], ["M9", 178.0, 71.0],
+    ["M9", 178.0, 75.0], ["M9", 178.0, 79.0], ["M9", 178.0, 83.0], ["M9", 178.0, 167.0],
+    ["M9", 178.0, 171.0], ["M9", 178.0, 175.0], ["M9", 178.0, 179.0], ["M9", 178.0, 183.0],
+    ["M9", 178.0, 267.0], ["M9", 178.0, 271.0], ["M9", 178.0, 275.0], ["M9", 178.0, 279.0],
+    ["M9", 178.0, 283.0], ["M9", 178.0, 367.0], ["M9", 178.0, 371.0], ["M9", 178.0, 375.0],
+    ["M9", 228.0, 17.0], ["M9", 228.0, 21.0], ["M9", 228.0, 25.0], ["M9", 228.0, 29.0],
+    ["M9", 228.0, 33.0], ["M9", 228.0, 117.0], ["M9", 228.0, 121.0], ["M9", 228.0, 125.0],
+    ["M9", 228.0, 129.0], ["M9", 228.0, 133.0], ["M9", 228.0, 217.0], ["M9", 228.0, 221.0],
+    ["M9", 228.0, 225.0], ["M9", 228.0, 229.0], ["M9", 228.0, 233.0], ["M9", 228.0, 317.0],
+    ["M9", 228.0, 321.0], ["M9", 228.0, 325.0], ["M9", 228.0, 329.0], ["M9", 228.0, 333.0],
+    ["M9", 278.0, 67.0], ["M9", 278.0, 71.0], ["M9", 278.0, 75.0], ["M9", 278.0, 79.0],
+    ["M9", 278.0, 83.0], ["M9", 278.0, 167.0], ["M9", 278.0, 171.0], ["M9", 278.0, 175.0],
+    ["M9", 278.0, 179.0], ["M9", 278.0, 183.0], ["M9", 278.0, 267.0], ["M9", 278.0, 271.0],
+    ["M9", 278.0, 275.0], ["M9", 278.0, 279.0], ["M9", 278.0, 283.0], ["M9", 278.0, 367.0],
+    ["M9", 278.0, 371.0], ["M9", 278.0, 375.0], ["M9", 328.0, 17.0], ["M9", 328.0, 21.0],
+    ["M9", 328.0, 25.0], ["M9", 328.0, 29.0], ["M9", 328.0, 33.0], ["M9", 328.0, 117.0],
+    ["M9", 328.0, 121.0], ["M9", 328.0, 125.0], ["M9", 328.0, 129.0], ["M9", 328.0, 133.0],
+    ["M9", 328.0, 217.0], ["M9", 328.0, 221.0], ["M9", 328.0, 225.0], ["M9", 328.0, 229.0],
+    ["M9", 328.0, 233.0], ["M9", 328.0, 317.0], ["M9", 328.0, 321.0], ["M9", 328.0, 325.0],
+    ["M9", 328.0, 329.0], ["M9", 328.0, 333.0], ["M9", 378.0, 67.0], ["M9", 378.0, 71.0],
+    ["M9", 378.0, 75.0], ["M9", 378.0, 79.0], ["M9", 378.0, 83.0], ["M9", 378.0, 167.0],
+    ["M9", 378.0, 171.0], ["M9", 378.0, 175.0], ["M9", 378.0, 179.0], ["M9", 378.0, 183.0],
+    ["M9", 378.0, 267.0], ["M9", 378.0, 271.0], ["M9", 378.0, 275.0], ["M9", 378.0, 279.0],
+    ["M9", 378.0, 283.0], ["M9", 378.0, 367.0], ["M9", 378.0, 371.0], ["M9", 378.0, 375.0],
+    ["M9", 428.0, 17.0], ["M9", 428.0, 21.0], ["M9", 428.0, 25.0], ["M9", 428.0, 29.0],
+    ["M9", 428.0, 33.0], ["M9", 428.0, 117.0], ["M9", 428.0, 121.0], ["M9", 428.0, 125.0],
+    ["M9", 428.0, 129.0], ["M9", 428.0, 133.0], ["M9", 428.0, 217.0], ["M9", 428.0, 221.0],
+    ["M9", 428.0, 225.0], ["M9", 428.0, 229.0], ["M9", 428.0, 233.0], ["M9", 428.0, 317.0],
+    ["M9", 428.0, 321.0], ["M9", 428.0, 325.0], ["M9", 428.0, 329.0], ["M9", 428.0, 333.0],
+    ["M9", 478.0, 67.0], ["M9", 478.0, 71.0], ["M9", 478.0, 75.0], ["M9", 478.0, 79.0],
+    ["M9", 478.0, 83.0], ["M9", 478.0, 167.0], ["M9", 478.0, 171.0], ["M9", 478.0, 175.0],
+    ["M9", 478.0, 179.0], ["M9", 478.0, 183.0], ["M9", 478.0, 267.0], ["M9", 478.0, 271.0],
+    ["M9", 478.0, 275.0], ["M9", 478.0, 279.0], ["M9", 478.0, 283.0], ["M9", 478.0, 367.0],
+    ["M9", 478.0, 371.0], ["M9", 478.0, 375.0], ["M9", 528.0, 17.0], ["M9", 528.0, 21.0],
+    ["M9", 528.0, 25.0], ["M9", 528.0, 29.0], ["M9", 528.0, 33.0], ["M9", 528.0, 117.0],
+    ["M9", 528.0, 121.0], ["M9", 528.0, 125.0], ["M9", 528.0, 129.0], ["M9", 528.0, 133.0],
+    ["M9", 528.0, 217.0], ["M9", 528.0, 221.0], ["M9", 528.0, 225.0], ["M9", 528.0, 229.0],
+    ["M9", 528.0, 233.0], ["M9", 528.0, 317.0], ["M9", 528.0, 321.0], ["M9", 528.0, 325.0],
+    ["M9", 528.0, 329.0], ["M9", 528.0, 333.0],
+]
+sources.VSS = [
+    ["M9", 22.0, 67.0], ["M9", 22.0, 71.0], ["M9", 22.0, 75.0], ["M9", 22.0, 79.0],
+    ["M9", 22.0, 83.0], ["M9", 22.0, 167.0], ["M9", 22.0, 171.0], ["M9", 22.0, 175.0],
+    ["M9", 22.0, 179.0], ["M9", 22.0, 183.0], ["M9", 22.0, 267.0], ["M9", 22.0, 271.0],
+    ["M9", 22.0, 275.0], ["M9", 22.0, 279.0], ["M9", 22.0, 283.0], ["M9", 22.0, 367.0],
+    ["M9", 22.0, 371.0], ["M9", 22.0, 375.0], ["M9", 72.0, 17.0], ["M9", 72.0, 21.0],
+    ["M9", 72.0, 25.0], ["M9", 72.0, 29.0], ["M9", 72.0, 33.0], ["M9", 72.0, 117.0],
+    ["M9", 72.0, 121.0], ["M9", 72.0, 125.0], ["M9", 72.0, 129.0], ["M9", 72.0, 133.0],
+    ["M9", 72.0, 217.0], ["M9", 72.0, 221.0], ["M9", 72.0, 225.0], ["M9", 72.0, 229.0],
+    ["M9", 72.0, 233.0], ["M9", 72.0, 317.0], ["M9", 72.0, 321.0], ["M9", 72.0, 325.0],
+    ["M9", 72.0, 329.0], ["M9", 72.0, 333.0], ["M9", 122.0, 67.0], ["M9", 122.0, 71.0],
+    ["M9", 122.0, 75.0], ["M9", 122.0, 79.0], ["M9", 122.0, 83.0], ["M9", 122.0, 167.0],
+    ["M9", 122.0, 171.0], ["M9", 122.0, 175.0], ["M9", 122.0, 179.0], ["M9", 122.0, 183.0],
+    ["M9", 122.0, 267.0], ["M9", 122.0, 271.0], ["M9", 122.0, 275.0], ["M9", 122.0, 279.0],
+    ["M9", 122.0, 283.0], ["M9", 122.0, 367.0], ["M9", 122.0, 371.0], ["M9", 122.0, 375.0],
+    ["M9", 172.0, 17.0], ["M9", 172.0, 21.0], ["M9", 172.0, 25.0], ["M9", 172.0, 29.0],
+    ["M9", 172.0, 33.0], ["M9", 172.0, 117.0], ["M9", 172.0, 121.0], ["M9", 172.0, 125.0],
+    ["M9", 172.0, 129.0], ["M9", 172.0, 133.0], ["M9", 172.0, 217.0], ["M9", 172.0, 221.0],
+    ["M9", 172.0, 225.0], ["M9", 172.0, 229.0], ["M9", 172.0, 233.0], ["M9", 172.0, 317.0],
+    ["M9", 172.0, 321.0], ["M9", 172.0, 325.0], ["M9", 172.0, 329.0], ["M9", 172.0, 333.0],
+    ["M9", 222.0, 67.0], ["M9", 222.0, 71.0], ["M9", 222.0, 75.0], ["M9", 222.0, 79.0],
+    ["M9", 222.0, 83.0], ["M9", 222.0, 167.0], ["M9", 222.0, 171.0], ["M9", 222.0, 175.0],
+    ["M9", 222.0, 179.0], ["M9", 222.0, 183.0], ["M9", 222.0, 267.0], ["M9", 222.0, 271.0],
+    ["M9", 222.0, 275.0], ["M9", 222.0, 279.0], ["M9", 222.0, 283.0], ["M9", 222.0, 367.0],
+    ["M9", 222.0, 371.0], ["M9", 222.0, 375.0], ["M9", 272.0, 17.0], ["M9", 272.0, 21.0],
+    ["M9", 272.0, 25.0], ["M9", 272.0, 29.0], ["M9", 272.0, 33.0], ["M9", 272.0, 117.0],
+    ["M9", 272.0, 121.0], ["M9", 272.0, 125.0], ["M9", 272.0, 129.0], ["M9", 272.0, 133.0],
+    ["M9", 272.0, 217.0], ["M9", 272.0, 221.0], ["M9", 272.0, 225.0], ["M9", 272.0, 229.0],
+    ["M9", 272.0, 233.0], ["M9", 272.0, 317.0], ["M9", 272.0, 321.0], ["M9", 272.0, 325.0],
+    ["M9", 272.0, 329.0], ["M9", 272.0, 333.0], ["M9", 322.0, 67.0], ["M9", 322.0, 71.0],
+    ["M9", 322.0, 75.0], ["M9", 322.0, 79.0], ["M9", 322.0, 83.0], ["M9", 322.0, 167.0],
+    ["M9", 322.0, 171.0], ["M9", 322.0, 175.0], ["M9", 322.0, 179.0], ["M9", 322.0, 183.0],
+    ["M9", 322.0, 267.0], ["M9", 322.0, 271.0], ["M9", 322.0, 275.0], ["M9", 322.0, 279.0],
+    ["M9", 322.0, 283.0], ["M9", 322.0, 367.0], ["M9", 322.0, 371.0], ["M9", 322.0, 375.0],
+    ["M9", 372.0, 17.0], ["M9", 372.0, 21.0], ["M9", 372.0, 25.0], ["M9", 372.0, 29.0],
+    ["M9", 372.0, 33.0], ["M9", 372.0, 117.0], ["M9", 372.0, 121.0], ["M9", 372.0, 125.0],
+    ["M9", 372.0, 129.0], ["M9", 372.0, 133.0], ["M9", 372.0, 217.0], ["M9", 372.0, 221.0],
+    ["M9", 372.0, 225.0], ["M9", 372.0, 229.0], ["M9", 372.0, 233.0], ["M9", 372.0, 317.0],
+    ["M9", 372.0, 321.0], ["M9", 372.0, 325.0], ["M9", 372.0, 329.0], ["M9", 372.0, 333.0],
+    ["M9", 422.0, 67.0], ["M9", 422.0, 71.0], ["M9", 422.0, 75.0], ["M9", 422.0, 79.0],
+    ["M9", 422.0, 83.0], ["M9", 422.0, 167.0], ["M9", 422.0, 171.0], ["M9", 422.0, 175.0],
+    ["M9", 422.0, 179.0], ["M9", 422.0, 183.0], ["M9", 422.0, 267.0], ["M9", 422.0, 271.0],
+    ["M9", 422.0, 275.0], ["M9", 422.0, 279.0], ["M9", 422.0, 283.0], ["M9", 422.0, 367.0],
+    ["M9", 422.0, 371.0], ["M9", 422.0, 375.0], ["M9", 472.0, 17.0], ["M9", 472.0, 21.0],
+    ["M9", 472.0, 25.0], ["M9", 472.0, 29.0], ["M9", 472.0, 33.0], ["M9", 472.0, 117.0],
+    ["M9", 472.0, 121.0], ["M9", 472.0, 125.0], ["M9", 472.0, 129.0], ["M9", 472.0, 133.0],
+    ["M9", 472.0, 217.0], ["M9", 472.0, 221.0], ["M9", 472.0, 225.0], ["M9", 472.0, 229.0],
+    ["M9", 472.0, 233.0], ["M9", 472.0, 317.0], ["M9", 472.0, 321.0], ["M9", 472.0, 325.0],
+    ["M9", 472.0, 329.0], ["M9", 472.0, 333.0], ["M9", 522.0, 67.0], ["M9", 522.0, 71.0],
+    ["M9", 522.0, 75.0], ["M9", 522.0, 79.0], ["M9", 522.0, 83.0], ["M9", 522.0, 167.0],
+    ["M9", 522.0, 171.0], ["M9", 522.0, 175.0], ["M9", 522.0, 179.0], ["M9", 522.0, 183.0],
+    ["M9", 522.0, 267.0], ["M9", 522.0, 271.0], ["M9", 522.0, 275.0], ["M9", 522.0, 279.0],
+    ["M9", 522.0, 283.0], ["M9", 522.0, 367.0], ["M9", 522.0, 371.0], ["M9", 522.0, 375.0],
+]

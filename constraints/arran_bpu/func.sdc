@@ -11,3 +11,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 set scan_clocking 0
 source $here/ports.sdc
+
+# Partition scan inputs
+# The partition's timing view keeps the setup of its first scan flops at scan_in, because
+# the view cannot see scan_en. This mode holds scan_en at 0, so those flops take D, and the
+# equivalence check of the stitched partition with scan_en at 0 proves that scan_in then
+# reaches no register.
+set_false_path -from [get_ports scan_in*] -to [get_pins u_cam*/scan_in*]
