@@ -387,7 +387,9 @@ The partition grid has M1 and M2 rails, M5 vertical and M6 horizontal straps, an
 straps over the macros' M4 supply pins. Its supply pins are its M6 straps. The top adds
 M7 straps and an M8 and M9 mesh fed from bumps on a 50 um array, VDD and VSS
 alternating, so each rail has one bump per 5,000 um2. Each bump feeds the mesh over its
-pad footprint.
+pad footprint, taken as a 16 um square, which no document fixes and which errs small, so
+the drop is not understated. The feed points lie 4 um apart on the M9 strap under each
+pad (``signoff/bump_sources.py`` prints them).
 
 The static IR-drop limit is 3% per rail at 1.25 times the pass-two power. Drop is linear
 in current, so at the workload's own power the two levels together may drop 2.4%. The
