@@ -59,9 +59,13 @@ module bpu_tap (
   // rst_n is asynchronous to tap_tck, so the mode register's reset is released
   // through a synchronizer. tap_trst_n is timed as a TAP input and resets the
   // controller directly.
+  logic mode_clear_n;
+
+  assign mode_clear_n = tap_trst_n & rst_n;
+
   arran_reset_sync u_mode_reset_sync (
     .clk      (tap_tck),
-    .rst_in_n (tap_trst_n & rst_n),
+    .rst_in_n (mode_clear_n),
     .rst_out_n(mode_reset_n)
   );
 
@@ -115,8 +119,14 @@ module bpu_tap (
   end
 
   // Mode register
-  always_ff @(posedge tap_tck or negedge mode_reset_n) begin
-    if (!mode_reset_n) begin
+  // The clear comes straight from the reset pins and the register stays clear until
+  // the synchronized release. A clear taken from the synchronizer's output has no edge
+  // in simulation when both flops start low and high, and then never acts.
+  always_ff @(posedge tap_tck or negedge mode_clear_n) begin
+    if (!mode_clear_n) begin
+      test_mode_tck <= 1'b0;
+      bist_mode_tck <= 1'b0;
+    end else if (!mode_reset_n) begin
       test_mode_tck <= 1'b0;
       bist_mode_tck <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -172,8 +182,10 @@ module bpu_tap (
 
   // Test data out on the falling edge. We clear it with rst_n too, so that the
   // pin is known after a core reset while tap_tck is stopped.
-  always_ff @(negedge tap_tck or negedge mode_reset_n) begin
-    if (!mode_reset_n) begin
+  always_ff @(negedge tap_tck or negedge mode_clear_n) begin
+    if (!mode_clear_n) begin
+      tap_tdo <= 1'b0;
+    end else if (!mode_reset_n) begin
       tap_tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tap_tdo <= instruction_shift[0];
