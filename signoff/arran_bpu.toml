@@ -64,6 +64,16 @@ to = ["u_ingress.*", "u_hist_readout.*"]
 modes = ["func", "bist"]
 reason = "the masked handshakes reach registers that stay in synchronous reset across both edges of rst_n"
 
+# rst_n also clears the TAP's mode register and tap_tdo straight from the pin, and they stay
+# clear until the reset synchronizer on tap_tck releases them, so their own release meets no
+# changing input.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tap.*"]
+modes = ["func", "bist"]
+reason = "asynchronous clear of the TAP's mode register and tap_tdo, held clear until the synchronized release"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "npu_rst_n"]
@@ -96,8 +106,8 @@ reason = "BIST_RUN level, synchronized into clk before it reaches the BIST multi
 # BIST results into the TAP
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cam*.bist_done", "u_hist_mbist.bist_done"]
-reason = "done flags of the five controllers, each set once per run, joined and synchronized into tap_tck"
+from = ["bist_done_all"]
+reason = "the five controllers' done flags, joined in a clk register and synchronized into tap_tck"
 
 [[crossing]]
 scheme = "qualified"
@@ -124,6 +134,16 @@ from = ["u_map_path.u_fifo.storage"]
 reason = "a FIFO word is read only after the write pointer that covers it has crossed into clk"
 
 # Scan
+# In func and bist the scan inputs reach only partition scan-in pins, which scan_en holds off.
+# The equivalence check of the stitched partition with scan_en at 0 shows that they change
+# nothing there.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_cam*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan inputs, held off by scan_en outside shift"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

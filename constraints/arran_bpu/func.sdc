@@ -12,9 +12,10 @@ set_case_analysis 0 [get_ports scan_en]
 set scan_clocking 0
 source $here/ports.sdc
 
-# Partition scan inputs
-# The partition's timing view keeps the setup of its first scan flops at scan_in, because
-# the view cannot see scan_en. This mode holds scan_en at 0, so those flops take D, and the
-# equivalence check of the stitched partition with scan_en at 0 proves that scan_in then
-# reaches no register.
-set_false_path -from [get_ports scan_in*] -to [get_pins u_cam*/scan_in*]
+# Scan inputs
+# The partition's timing view keeps the setup of its first scan flops at scan_in, and the
+# timer keeps the SI setup of the top's own first scan flops, because neither follows
+# scan_en through the flop. This mode holds scan_en at 0, so those flops take D, and the
+# equivalence checks of both levels' stitched netlists with scan_en at 0 prove that
+# scan_in then reaches no register.
+set_false_path -from [get_ports scan_in*]
