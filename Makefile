@@ -10,8 +10,11 @@ STAGE ?= scan_stitch
 
 level_dir = build/$(LEVEL)
 stage_scripts = flow/setup.tcl flow/settings/$(LEVEL).tcl
-partition_views = build/$(PARTITION)/views/$(PARTITION).lef \
-	$(foreach role,slow typical fast,build/$(PARTITION)/views/$(PARTITION)_$(role).lib)
+# The top places with the partition's early views from its placement. A top that is taken
+# to GDS needs the routed partition's hand-off views instead: PARTITION_VIEWS=handoff.
+PARTITION_VIEWS ?= views
+partition_views = build/$(PARTITION)/$(PARTITION_VIEWS)/$(PARTITION).lef \
+	$(foreach role,slow typical fast,build/$(PARTITION)/$(PARTITION_VIEWS)/$(PARTITION)_$(role).lib)
 level_views = $(if $(filter $(TOP),$(LEVEL)),$(partition_views))
 
 export LEVEL THREADS
@@ -21,7 +24,7 @@ export FLOW_SDC = $(flow_sdc)
 export BLOCK_LEFS = $(filter %.lef,$(level_views))
 export BLOCK_LIBS = $(filter %_slow.lib,$(level_views))
 
-.PHONY: synth floorplan scan_swap place scan_stitch views timing equiv check-layout \
+.PHONY: synth floorplan scan_swap place scan_stitch cts groute droute eco final gds handoff views timing equiv check-layout \
 	check-layout-bad pictures ci clean
 
 # Layout stages
@@ -52,6 +55,63 @@ $(level_dir)/scan_stitch.odb $(level_dir)/scan_stitch.v: $(level_dir)/place.odb 
 		$(stage_scripts)
 	$(call run_stage,scan_stitch)
 
+# Clock tree, routing and the routed checkpoints
+$(level_dir)/cts.odb: $(level_dir)/scan_stitch.odb flow/cts.tcl flow/corners.tcl $(stage_scripts)
+	$(call run_stage,cts)
+
+$(level_dir)/groute.odb: $(level_dir)/cts.odb flow/groute.tcl flow/corners.tcl $(stage_scripts)
+	$(call run_stage,groute)
+
+$(level_dir)/droute.odb: $(level_dir)/groute.odb flow/droute.tcl flow/corners.tcl $(stage_scripts)
+	$(call run_stage,droute)
+
+# The ECO repairs against the sign-off modes' own constraints. The functional modes are read
+# first, since a mode read after the scan modes lost the clock latency of its port budgets.
+mode_sdcs = $(foreach mode,func bist shift capture,constraints/$(LEVEL)/$(mode).sdc)
+$(level_dir)/eco.odb: export ECO_SDCS = $(mode_sdcs)
+$(level_dir)/eco.odb: $(level_dir)/droute.odb flow/eco.tcl flow/corners.tcl $(stage_scripts) $(mode_sdcs)
+	$(call run_stage,eco)
+
+$(level_dir)/final.odb $(level_dir)/final.def $(level_dir)/final.v: $(level_dir)/eco.odb flow/final.tcl \
+		flow/corners.tcl $(stage_scripts)
+	$(call run_stage,final)
+
+# GDS of a level, merged from its DEF, the cells' layouts and the partition's GDS at the top
+platform_dir = $(FLOW_HOME)/platforms/asap7
+gds_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(platform_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(kit_macros),$(platform_dir)/lef/$(macro).lef) \
+	$(filter %.lef,$(level_views))
+gds_cells = $(foreach vt,L R SL,$(platform_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(foreach block,$(block_macros),build/$(block)/final.gds)
+
+$(level_dir)/final.gds: $(level_dir)/final.def flow/gds.py $(filter build/%,$(gds_lefs) $(gds_cells))
+	GDS_TECH=$(platform_dir)/KLayout/asap7.lyt GDS_LEFS="$(gds_lefs)" GDS_CELLS="$(gds_cells)" \
+		GDS_ALLOW_EMPTY='^fake(ram|regfile)_' $(PYTHON_EXE) flow/gds.py $< $@ > $(level_dir)/final/gds.log 2>&1 \
+		|| { tail -20 $(level_dir)/final/gds.log; exit 1; }
+	tail -1 $(level_dir)/final/gds.log
+
+cts: $(level_dir)/cts.odb
+groute: $(level_dir)/groute.odb
+droute: $(level_dir)/droute.odb
+eco: $(level_dir)/eco.odb
+final: $(level_dir)/final.odb
+gds: $(level_dir)/final.gds
+
+# Hand-off views of a routed level
+# The timing models come from the views constraints, which leave the clock port undriven.
+views_sdc = $(firstword $(wildcard constraints/$(LEVEL)/views.sdc) $(flow_sdc))
+handoff: $(level_dir)/handoff/$(LEVEL).lef
+$(level_dir)/handoff/$(LEVEL).lef: $(level_dir)/final.odb $(level_dir)/final.gds flow/handoff.tcl \
+		$(views_sdc) $(stage_scripts)
+	mkdir -p $(level_dir)/handoff
+	cp $(level_dir)/final.gds $(level_dir)/handoff/$(LEVEL).gds
+	for corner in SS TT FF; do \
+		CORNER=$$corner VIEWS_SDC=$(views_sdc) $(PNR) flow/handoff.tcl > $(level_dir)/handoff/handoff_$$corner.log 2>&1 \
+			|| { tail -30 $(level_dir)/handoff/handoff_$$corner.log; exit 1; }; \
+	done
+	ls $(level_dir)/handoff
+
 # Partition views for the top, the abstract and a timing model at each corner
 views: $(level_dir)/views/$(LEVEL).lef
 $(level_dir)/views/$(LEVEL).lef: $(level_dir)/scan_stitch.odb flow/views.tcl $(stage_scripts)
@@ -63,7 +123,7 @@ $(level_dir)/views/$(LEVEL).lef: $(level_dir)/scan_stitch.odb flow/views.tcl $(s
 
 ifeq ($(LEVEL),$(TOP))
 $(partition_views):
-	$(MAKE) LEVEL=$(PARTITION) views
+	$(MAKE) LEVEL=$(PARTITION) $(PARTITION_VIEWS)
 endif
 
 # Timing at the slow corner in each sign-off mode
@@ -106,8 +166,25 @@ pictures:
 
 # Continuous integration
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml -j 8 --only lock,design,bench,mutants
 	$(MAKE) LEVEL=$(PARTITION) place
+	mkdir -p build/$(PARTITION)/check
+	CHECK_LAYOUT=build/$(PARTITION)/scan_stitch.odb $(PNR) flow/check.tcl > build/$(PARTITION)/check/placed.log 2>&1 \
+		|| { grep -h -A21 "^FAIL" build/$(PARTITION)/check/placed.log || tail -20 build/$(PARTITION)/check/placed.log; exit 1; }
+# Each damaged copy in tests/cases must fail the check that its name starts with.
+	for case in sdc_unknown_port.sdc setup_results_unconstrained.sdc macros_upside_down.sed \
+			supplies_ground_cut.sed; do \
+		name=$${case%.*}; log=build/$(PARTITION)/check/$$name.log; \
+		if [ $${case##*.} = sed ]; then \
+			sed -f tests/cases/$$case build/$(PARTITION)/scan_stitch.def > build/$(PARTITION)/check/$$name.def; \
+			run="CHECK_LAYOUT=build/$(PARTITION)/check/$$name.def"; \
+		else \
+			run="CHECK_LAYOUT=build/$(PARTITION)/scan_stitch.odb CHECK_SDC=tests/cases/$$case"; \
+		fi; \
+		env $$run $(PNR) flow/check.tcl > $$log 2>&1; status=$$?; \
+		grep -h "^FAIL" $$log; \
+		test $$status -eq 1 && grep -q "^FAIL $${name%%_*}:" $$log || { echo "$$name was not caught"; exit 1; }; \
+	done
 	$(MAKE) LEVEL=$(PARTITION) equiv
 	signoff run signoff/$(PARTITION).toml --early build/$(PARTITION)/scan_stitch.def
 	$(MAKE) LEVEL=$(PARTITION) views
@@ -118,3 +195,6 @@ ci:
 
 clean:
 	rm -rf build/$(PARTITION) build/$(TOP) build/signoff
+
+include tools/scan.mk
+include flow/flat_timing.mk

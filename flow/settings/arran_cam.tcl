@@ -68,6 +68,18 @@ proc place_macros {} {
         y [list $upper_y $lower_y $upper_y $lower_y] orientation {MY MY R0 R0} {
         place_on_grid [lindex $zbufs $index] $x $y $orientation
     }
+
+    # An R0 register file's pins lie on its west edge, which the grid puts right on an M5
+    # track, and the router then stacks the vias of neighbouring pins on that one track. We
+    # move the east column 16 nm west, between two tracks, where the mirrored column's pins
+    # already lie.
+    foreach inst [lrange $zbufs 2 3] {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -orientation R0 -exact \
+            -location [list [expr {[ord::dbu_to_microns $x] - 0.016}] [ord::dbu_to_microns $y]]
+        $inst setPlacementStatus FIRM
+    }
 }
 
 # Keep-outs and channels
