@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is the func mode at SS unless stated, in
-ps; hold is the worst hold slack before the clock tree, at SS. Area is the placed
+ps. Hold is the worst hold slack, at SS before the clock tree and at FF after it. Area is the placed
 standard-cell area of the level's own cells, without macros, partitions or fill. The record of each run gives the cause, the fix and the
 report lines.
 
@@ -49,3 +49,33 @@ report lines.
      - 0 (estimate)
      - not run
      - 4,820
+   * - :doc:`003-first-route` cam-1
+     - arran_cam
+     - 7b08577
+     - detailed route, stopped
+     - +23.1 (flow)
+     - 0
+     - +8.5 (flow)
+     - 0
+     - 716
+     - 6,517
+   * - :doc:`003-first-route` cam-4
+     - arran_cam
+     - 7b08577
+     - sign-off
+     - +27.0
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,415
+   * - :doc:`003-first-route` bpu-1
+     - arran_bpu
+     - 7b08577
+     - sign-off
+     - -150.1
+     - -427
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 5,120
