@@ -64,3 +64,12 @@ names = [
     "test_mode",
 ]
 reason = "reserved packet bits, and a port kept for the mode constraints"
+
+# Registers that synthesis moves
+# Synthesis moves registers across the multiplier, adder and select pipelines, so they have
+# no partner of the same name in the RTL. The equivalence check of the stitched netlist
+# against the RTL proves these units.
+[[retimed]]
+registers = ["u_project.*", "u_recip.*", "u_pixel.*", "u_grid.*", "u_backend.u_bilinear.*",
+             "u_backend.u_gather.*", "u_backend.u_argmax.*", "u_backend.res_class_be"]
+reason = "synthesis moves pipeline registers of the arithmetic and select units; the equivalence check proves the stitched netlist equal to the RTL"
