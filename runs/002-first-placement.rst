@@ -54,3 +54,33 @@ assignment, became one complex gate with a ``clk | npu_clk`` term, so ``clk`` re
 now built from kit cells. The top's four scan chains held 1,490 and 1,491 flops, 0.6%
 under the limit, so the top now has eight chains. Both changes landed in commit
 af898bf, after this run.
+
+After the constraint fixes (scan-input exception, resets held in scan modes) and the RTL
+fixes of commit af898bf, both levels were placed again (layout scripts of commit
+563baf5, constraints of commit 5e7c26c). Placed timing at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - func WNS / TNS
+     - bist WNS / TNS
+     - shift WNS / TNS
+     - capture WNS / TNS
+     - Hold WNS
+   * - arran_cam
+     - +35.3 / 0
+     - +35.3 / 0
+     - +3,707.7 / 0
+     - +3,707.7 / 0
+     - -6.7
+   * - arran_bpu
+     - -3.6 / -3.6
+     - -3.6 / -3.6
+     - +359.7 / 0
+     - +359.7 / 0
+     - -4.0
+
+The top's one func miss was a result-queue path (``g_result[1].u_result_queue.head_q[1]``
+to ``g_result[2]``), well inside the 47 ps allowed at placement. The hold misses come
+before the clock tree and its hold repair.

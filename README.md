@@ -25,6 +25,7 @@ estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS, every mode | 0.943 ns | partition +27.0 ps; top -150 ps on scan inputs (since constrained), functional paths met | 003 cam-4 and bpu-1, 7b08577 |
+| Placed setup at SS (func, bist, shift, capture) | within 47 ps of the period | partition +35.3, +35.3, +3,707.7, +3,707.7 ps; top -3.6, -3.6, +359.7, +359.7 ps | 002, 5e7c26c |
 | Hold at FF, every mode | 0 ps | partition +8.2 ps; top +8.1 ps | 003, 7b08577 |
 | Flat timing across the hierarchy | met | -24.6 ps setup (48 endpoints, reset into `u_cam3`, map data into `u_cam2`), hold met | 003, `make flat-timing` |
 | Throughput, pass one and pass two | at least 0.99 points a cycle | 1.0000 and 1.0000 | bench `+test=workload`, af898bf |
