@@ -157,3 +157,11 @@ queue. The change was checked against the same cases before it was written into
 and a set cut by ``rst_n`` alone is dropped whole, so each frame's four maps still come
 from one set. A map write that meets a pass-two read after ``map_unload`` waits for the
 read (:doc:`interface`, "Ordering and shared resources").
+
+Two later changes were checked the same way. The top has eight scan chains rather than
+four, because the first synthesis put 5,960 scanned flops at the top, 1,490 a chain, so
+the top has 32 scan ports. Every chain still stays within one level and ends on a scan
+port, and the scan shift simulation flushes all 32. ``HIST_BANKS`` is 4, because the
+four results of one point share a word and merge, so one update a cycle is needed
+against a capacity of two, and the ray, same-cell and four-camera streams of the
+workload run still take one point a cycle.
