@@ -188,8 +188,10 @@ ci:
 	$(MAKE) LEVEL=$(PARTITION) equiv
 	signoff run signoff/$(PARTITION).toml --early build/$(PARTITION)/scan_stitch.def
 	$(MAKE) LEVEL=$(PARTITION) views
-	$(MAKE) LEVEL=$(TOP) synth
-	signoff run signoff/$(TOP).toml --early build/$(TOP)/synth/netlist.v
+# The top's scan-input exceptions match paths only once its chains are stitched, so its
+# early run reads the placed and stitched layout.
+	$(MAKE) LEVEL=$(TOP) place
+	signoff run signoff/$(TOP).toml --early build/$(TOP)/scan_stitch.def
 	$(MAKE) LEVEL=$(PARTITION) check-layout
 	$(MAKE) check-layout-bad
 

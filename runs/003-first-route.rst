@@ -116,3 +116,15 @@ misses at SS in func and bist, worst -24.6 ps: the synchronized reset into ``u_c
 (44 endpoints, -21.5 ps, 500 ps of buffers at the top and a launch clock 78 ps after
 ``u_cam3``'s), map data into ``u_cam2`` (-18.1 ps) and one top path in the result queue
 (-24.6 ps). Hold passes everywhere (+8.1 ps). These are open.
+
+After the scan-input constraints were corrected, the top was taken through the ECO and
+timed again twice. The scan-input misses were gone, and one functional endpoint missed
+setup by 3.3 ps and then by 4.4 ps: ``u_map_path.u_dist.map_data[20]`` into
+``u_cam2``'s ``map_data[20]``, a bus of about 400 um from the map queue east of the
+keep-out through 13 small buffers. Hold was +8.1 ps and ``electrical`` passed. Two reruns
+of the top from the same inputs gave different layouts, while the partition reproduced
+exactly. The top's flow constraints still time ``scan_en``, ``scan_in``, ``scan_out``
+and the clock multiplexer's select at the functional period, so repair spends itself on
+test paths; a trial with those paths at the tester's 10 ns closed the flow constraints
+at +25.5 ps. Wider M8 and M9 straps for the IR drop were refused by the kit above
+2.0 um, so the mesh needs more straps rather than wider ones. Both are the next work.

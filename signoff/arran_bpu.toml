@@ -2,6 +2,11 @@
 include = "signoff/arran_bpu.limits.toml"
 design = "designs/arran_bpu.json"
 
+# The partition's views: the early ones from its placement (views), which CI builds, or the
+# routed partition's (handoff), which the top's full sign-off reads: -D partition_views=handoff.
+[vars]
+partition_views = "views"
+
 [files]
 synth = "build/arran_bpu/synth/netlist.v"
 def = "build/arran_bpu/final.def"
@@ -44,13 +49,13 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "arran_cam"
-lef = "build/arran_cam/views/arran_cam.lef"
+lef = "build/arran_cam/$partition_views/arran_cam.lef"
 gds = "build/arran_cam/final.gds"
 
 [macro.lib]
-slow = "build/arran_cam/views/arran_cam_slow.lib"
-typical = "build/arran_cam/views/arran_cam_typical.lib"
-fast = "build/arran_cam/views/arran_cam_fast.lib"
+slow = "build/arran_cam/$partition_views/arran_cam_slow.lib"
+typical = "build/arran_cam/$partition_views/arran_cam_typical.lib"
+fast = "build/arran_cam/$partition_views/arran_cam_fast.lib"
 
 # Resets
 # Each reset enters its domains through two-flop synchronizers. rst_n also masks the point and
