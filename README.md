@@ -24,7 +24,7 @@ estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 0.943 ns | partition +27.0 ps; top -150 ps on scan inputs (since constrained), functional paths met | 003 cam-4 and bpu-1, 7b08577 |
+| Core clock, setup at SS, every mode | 0.943 ns | partition +27.0 ps; top -4.4 ps on one map-data path (after the scan-input fix; -150 ps in bpu-1) | 003, 7b08577 |
 | Placed setup at SS (func, bist, shift, capture) | within 47 ps of the period | partition +35.3, +35.3, +3,707.7, +3,707.7 ps; top -3.6, -3.6, +359.7, +359.7 ps | 002, 5e7c26c |
 | Hold at FF, every mode | 0 ps | partition +8.2 ps; top +8.1 ps | 003, 7b08577 |
 | Flat timing across the hierarchy | met | -24.6 ps setup (48 endpoints, reset into `u_cam3`, map data into `u_cam2`), hold met | 003, `make flat-timing` |
@@ -85,3 +85,11 @@ early sign-off run on both levels and the layout check. Other targets:
 
 Build results go to `build/`, which may be a link to a cache folder. It is never
 committed.
+
+## Sign-off
+
+Each level is judged by `signoff run signoff/LEVEL.toml` from the project's root. The top
+reads the routed partition's views with `-D partition_views=handoff`, after
+`make handoff LEVEL=arran_cam`; CI reads the early views from the partition's placement.
+Open items stand in `signoff/pending`, and the own checks that the command does not make
+are the probes, the scan shift simulation, flat timing and `tests/check_targets.py`.
