@@ -165,3 +165,12 @@ port, and the scan shift simulation flushes all 32. ``HIST_BANKS`` is 4, because
 four results of one point share a word and merge, so one update a cycle is needed
 against a capacity of two, and the ray, same-cell and four-camera streams of the
 workload run still take one point a cycle.
+
+The distribution registers at the top (:doc:`specification`, "Top-level distribution
+registers") were checked against the same cases. The top and the four partitions leave
+reset on one edge, so no partition can miss a packet that the top accepts first. A
+partition's ``map_ready`` falls with at most two beats queued, and four more can then
+arrive through the port register, the round trip and the new stage, six in all against
+ten entries. A result queue's credit counted before the pop can only fall early. The
+bench's resets, map-set and workload runs cover the three, with both points-per-cycle
+figures still 1.0000.

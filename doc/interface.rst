@@ -280,7 +280,7 @@ every cycle where it sees 1.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low, already synchronized to ``clk`` by the top.
+     - Synchronous reset, active low, synchronized to ``clk`` and registered by the top.
    * - ``cam_id``
      - in
      - 2

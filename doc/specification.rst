@@ -268,6 +268,32 @@ cycle. The head issues unless one of these holds:
 
 Configuration packets take effect at issue, for every packet issued after them.
 
+Top-level distribution registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals that fan out from one place at the top to all four partitions would cross up to
+400 um of the die in one cycle. The top therefore registers them once more for each
+partition, and the placer sets each register on the way to its partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Registers
+     - Effect
+   * - Core reset (``rst_n`` after its synchronizer)
+     - one for the top's own logic, one per partition
+     - All five release on the same ``clk`` edge, three edges after ``rst_n`` rises.
+   * - Map beats (``map_valid``, ``map_first``, ``map_last``, ``map_data``) and
+       ``map_unload``
+     - one set per partition
+     - One more beat in the credit round trip. After a partition's ``map_ready`` falls,
+       at most four beats can still arrive, and its beat queue holds ten.
+
+A result queue's ``res_ready`` is computed from the count before the cycle's pop, which
+comes late from the crossbar. The count is then one too high at most, so the credit can
+fall a cycle early but never late.
+
 BIST
 ----
 

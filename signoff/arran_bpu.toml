@@ -60,8 +60,8 @@ fast = "build/arran_cam/$partition_views/arran_cam_fast.lib"
 # Resets
 # Each reset enters its domains through two-flop synchronizers. rst_n also masks the point and
 # readout handshakes at once, so that no transfer is taken while it is asserted. The registers
-# behind those masks stay in synchronous reset until two clk edges after rst_n rises, and are
-# cleared two edges after it falls, so a capture that goes metastable is always overwritten.
+# behind those masks stay in synchronous reset until three clk edges after rst_n rises, and are
+# cleared three edges after it falls, so a capture that goes metastable is always overwritten.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]

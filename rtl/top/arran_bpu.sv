@@ -41,6 +41,7 @@ module arran_bpu #(
   // Clocks, resets and test controls
   logic npu_clk_int;
   logic rst_core_n;
+  logic [3:0] rst_cam_n;
   logic npu_rst_core_n;
   logic rst_core_npu_n;
   logic rst_npu_n;
@@ -68,6 +69,7 @@ module arran_bpu #(
     .rst_n          (rst_n),
     .npu_rst_n      (npu_rst_n),
     .rst_core_n     (rst_core_n),
+    .rst_cam_n      (rst_cam_n),
     .npu_rst_core_n (npu_rst_core_n),
     .rst_core_npu_n (rst_core_npu_n),
     .rst_npu_n      (rst_npu_n)
@@ -149,8 +151,38 @@ module arran_bpu #(
     .map_unload     (map_unload)
   );
 
+  // Map stage
+  // The map queue stands east of the keep-out, up to 400 um from a partition's map pins,
+  // so each partition takes its beats and unload pulses through a register of its own,
+  // which the placer sets on the way. The stage adds one beat to the credit round trip:
+  // four beats can then arrive after a partition's map_ready falls, which its ten-entry
+  // beat queue holds.
+  logic [3:0]         cam_map_valid;
+  logic [3:0]         cam_map_first;
+  logic [3:0]         cam_map_last;
+  logic [3:0][127:0]  cam_map_data;
+  logic [3:0]         cam_map_unload;
+
+  for (genvar k = 0; k < 4; k++) begin : g_map_stage
+    always_ff @(posedge clk) begin
+      if (!rst_cam_n[k]) begin
+        cam_map_valid[k] <= 1'b0;
+        cam_map_unload[k] <= 1'b0;
+      end else begin
+        cam_map_valid[k] <= map_valid[k];
+        cam_map_unload[k] <= map_unload[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      cam_map_first[k] <= map_first;
+      cam_map_last[k] <= map_last;
+      cam_map_data[k] <= map_data;
+    end
+  end
+
   // Port gating in reset
-  // The synchronized reset reaches the port registers two cycles after rst_n
+  // The synchronized reset reaches the port registers three cycles after rst_n
   // falls, and no transfer may happen while rst_n is asserted, so we gate
   // pt_tready and hist_tvalid with rst_n itself.
   logic ingress_ready;
@@ -201,7 +233,7 @@ module arran_bpu #(
 
   arran_cam u_cam0 (
     .clk            (clk),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_cam_n[0]),
     .cam_id         (2'd0),
     .pb_valid       (pb_valid),
     .pb_data        (pb_data),
@@ -211,13 +243,13 @@ module arran_bpu #(
     .res_class      (res_class[0]),
     .res_cell       (res_cell[0]),
     .res_ready      (res_ready[0]),
-    .map_valid      (map_valid[0]),
-    .map_first      (map_first),
-    .map_last       (map_last),
-    .map_data       (map_data),
+    .map_valid      (cam_map_valid[0]),
+    .map_first      (cam_map_first[0]),
+    .map_last       (cam_map_last[0]),
+    .map_data       (cam_map_data[0]),
     .map_ready      (map_ready[0]),
     .map_loaded     (map_loaded[0]),
-    .map_unload     (map_unload[0]),
+    .map_unload     (cam_map_unload[0]),
     .bist_start     (bist_start),
     .bist_done      (cam_bist_done[0]),
     .bist_fail      (cam_bist_fail[0]),
@@ -231,7 +263,7 @@ module arran_bpu #(
 
   arran_cam u_cam1 (
     .clk            (clk),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_cam_n[1]),
     .cam_id         (2'd1),
     .pb_valid       (pb_valid),
     .pb_data        (pb_data),
@@ -241,13 +273,13 @@ module arran_bpu #(
     .res_class      (res_class[1]),
     .res_cell       (res_cell[1]),
     .res_ready      (res_ready[1]),
-    .map_valid      (map_valid[1]),
-    .map_first      (map_first),
-    .map_last       (map_last),
-    .map_data       (map_data),
+    .map_valid      (cam_map_valid[1]),
+    .map_first      (cam_map_first[1]),
+    .map_last       (cam_map_last[1]),
+    .map_data       (cam_map_data[1]),
     .map_ready      (map_ready[1]),
     .map_loaded     (map_loaded[1]),
-    .map_unload     (map_unload[1]),
+    .map_unload     (cam_map_unload[1]),
     .bist_start     (bist_start),
     .bist_done      (cam_bist_done[1]),
     .bist_fail      (cam_bist_fail[1]),
@@ -261,7 +293,7 @@ module arran_bpu #(
 
   arran_cam u_cam2 (
     .clk            (clk),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_cam_n[2]),
     .cam_id         (2'd2),
     .pb_valid       (pb_valid),
     .pb_data        (pb_data),
@@ -271,13 +303,13 @@ module arran_bpu #(
     .res_class      (res_class[2]),
     .res_cell       (res_cell[2]),
     .res_ready      (res_ready[2]),
-    .map_valid      (map_valid[2]),
-    .map_first      (map_first),
-    .map_last       (map_last),
-    .map_data       (map_data),
+    .map_valid      (cam_map_valid[2]),
+    .map_first      (cam_map_first[2]),
+    .map_last       (cam_map_last[2]),
+    .map_data       (cam_map_data[2]),
     .map_ready      (map_ready[2]),
     .map_loaded     (map_loaded[2]),
-    .map_unload     (map_unload[2]),
+    .map_unload     (cam_map_unload[2]),
     .bist_start     (bist_start),
     .bist_done      (cam_bist_done[2]),
     .bist_fail      (cam_bist_fail[2]),
@@ -291,7 +323,7 @@ module arran_bpu #(
 
   arran_cam u_cam3 (
     .clk            (clk),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_cam_n[3]),
     .cam_id         (2'd3),
     .pb_valid       (pb_valid),
     .pb_data        (pb_data),
@@ -301,13 +333,13 @@ module arran_bpu #(
     .res_class      (res_class[3]),
     .res_cell       (res_cell[3]),
     .res_ready      (res_ready[3]),
-    .map_valid      (map_valid[3]),
-    .map_first      (map_first),
-    .map_last       (map_last),
-    .map_data       (map_data),
+    .map_valid      (cam_map_valid[3]),
+    .map_first      (cam_map_first[3]),
+    .map_last       (cam_map_last[3]),
+    .map_data       (cam_map_data[3]),
     .map_ready      (map_ready[3]),
     .map_loaded     (map_loaded[3]),
-    .map_unload     (map_unload[3]),
+    .map_unload     (cam_map_unload[3]),
     .bist_start     (bist_start),
     .bist_done      (cam_bist_done[3]),
     .bist_fail      (cam_bist_fail[3]),

@@ -1,7 +1,8 @@
 // Result queue of one partition. Every result is written into the storage,
 // and the head register takes it from there, or straight from the input when
 // nothing older is waiting, so the head register is the spine repeater stage.
-// res_ready is registered and falls while fewer than seven places are free:
+// res_ready is registered and falls while fewer than seven places are free, counted
+// before this cycle's pop:
 // six beats may still arrive after it falls, and one more is on its way.
 module bpu_result_queue #(
   parameter int DEPTH = 16
@@ -91,7 +92,10 @@ module bpu_result_queue #(
   assign head_cell = head_q[11:0];
 
   // Result credit
-  assign total_next = {1'b0, waiting_next} + {{(PTR_BITS + 1){1'b0}}, head_valid_next};
+  // The count leaves out this cycle's pop, which comes late from the crossbar. It is then
+  // one too high at most, so res_ready can only fall early, never late.
+  assign total_next = {1'b0, waiting_q} + {{(PTR_BITS + 1){1'b0}}, res_valid}
+                    + {{(PTR_BITS + 1){1'b0}}, head_valid_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
