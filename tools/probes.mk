@@ -1,7 +1,7 @@
 # Own probes in the simulator: latency and the four-state reset check
 
 probe_files = $(shell python3 -c 'import json; d = json.load(open("designs/arran_bpu.json")); print(*d["files"])') \
-	tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv tb/cells/BUFx4_ASAP7_75t_R.sv
+	tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv $(wildcard tb/cells/*.sv)
 
 build/probes/latency.log: $(probe_files) tests/probes/latency_probe.sv
 	mkdir -p build/probes
