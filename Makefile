@@ -166,7 +166,7 @@ pictures:
 
 # Continuous integration
 ci:
-	signoff run signoff/$(TOP).toml -j 8 --only lock,design,bench,mutants
+	signoff run signoff/$(TOP).toml -j 8 --only lock,design,bench,coverage,mutants
 	$(MAKE) LEVEL=$(PARTITION) place
 	mkdir -p build/$(PARTITION)/check
 	CHECK_LAYOUT=build/$(PARTITION)/scan_stitch.odb $(PNR) flow/check.tcl > build/$(PARTITION)/check/placed.log 2>&1 \
@@ -198,5 +198,6 @@ ci:
 clean:
 	rm -rf build/$(PARTITION) build/$(TOP) build/signoff
 
+include tools/probes.mk
 include tools/scan.mk
 include flow/flat_timing.mk
