@@ -18,18 +18,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Mesh
-# Bumps stand at half a pitch from the die's corner and then every pitch. Each M9 and M8
-# VDD and VSS pair is centred on a column or row of bumps, and a pair in between halves the
-# distance to the nearest feed. The offset gives the centre of a pair's first strap, 3 um
-# short of the pair's centre. The cut pitches keep the stacked vias at the deck's spacing,
-# which the default arrays break above M6.
+# M8 and M9 carry only power, so they are covered with narrow VDD and VSS straps in turn.
+# Straps under 0.5 um keep the kit's least spacing, which wider ones would raise to 0.5 or
+# 1.0 um, so the mesh covers more of each layer this way. The cut pitches keep the stacked
+# vias at the deck's spacing, which the default arrays break above M6.
 if {$grid_top_layer eq "M9"} {
-    set pair_offset [expr {$bump_pitch / 2.0 - $core_margin - 3.0}]
+    set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch [expr {$bump_pitch / 2.0}] \
-        -offset $pair_offset
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch [expr {$bump_pitch / 2.0}] \
-        -offset $pair_offset
+    add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+        -offset $mesh_offset
+    add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+        -offset $mesh_offset
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -118,10 +118,14 @@ set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5}
 
 # Power grid
-# Bumps stand on a 50 um array, VDD and VSS alternating.
+# Bumps stand on a 50 um array, VDD and VSS alternating. The mesh offset gives the centre of
+# the first M8 and M9 strap, a VSS one, from the core's edge.
 set grid_pin_layers {M9}
 set grid_top_layer M9
 set bump_pitch 50.0
+set mesh_width 0.46
+set mesh_spacing 0.08
+set mesh_offset 0.5
 
 # Routing
 set signal_layers {M2 M7}
