@@ -16,6 +16,33 @@ write_timing_model -library_name ${level}_$role -cell_name $level $handoff/${lev
 
 # Abstract, netlist, parasitics and constraints
 if {$corner eq "SS"} {
+    # The level draws its supply along the whole length of each pin strap, while a drop
+    # analysis of the parent puts a block's current at the middle of each pin shape. Each
+    # strap is therefore also given as pieces 2.16 um long, which lie inside it and add no
+    # metal, so that the parent sees the current spread along the strap.
+    set piece 2160
+    foreach net {VDD VSS} {
+        foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    set layer [$box getTechLayer]
+                    set x0 [$box xMin]
+                    set y0 [$box yMin]
+                    set x1 [$box xMax]
+                    set y1 [$box yMax]
+                    if {$x1 - $x0 >= $y1 - $y0} {
+                        for {set x $x0} {$x + $piece <= $x1} {incr x $piece} {
+                            odb::dbBox_create $bpin $layer $x $y0 [expr {$x + $piece}] $y1
+                        }
+                    } else {
+                        for {set y $y0} {$y + $piece <= $y1} {incr y $piece} {
+                            odb::dbBox_create $bpin $layer $x0 $y $x1 [expr {$y + $piece}]
+                        }
+                    }
+                }
+            }
+        }
+    }
     write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
     write_verilog $handoff/$level.v
     file copy -force $level_dir/final/final.spef $handoff/$level.spef
