@@ -201,3 +201,4 @@ clean:
 include tools/probes.mk
 include tools/scan.mk
 include flow/flat_timing.mk
+include flow/bist_ir.mk

@@ -80,6 +80,7 @@ early sign-off run on both levels and the layout check. Other targets:
 | `make probes` | The latency probe and the four-state reset check |
 | `make scan-sim` | The scan shift simulation through every chain of both final netlists |
 | `make flat-timing` | Timing of the routed top with the partitions flat, every mode at SS and FF |
+| `make bist-ir LEVEL=arran_cam`, then `LEVEL=arran_bpu` | Static IR drop of a routed level during BIST on every macro, against its share of the limit (`tests/bist_ir/README.rst`); `make bist-ir-bad` must catch damaged inputs |
 | `python3 tests/check_targets.py` | SLVT share, routed utilization, channels, chains and layers |
 | `make check-layout LEVEL=arran_cam` | Utilization, keep-out, pins, macros, chains and layers |
 
