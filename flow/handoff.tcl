@@ -20,8 +20,9 @@ if {$corner eq "SS"} {
     # analysis of the parent puts a block's current at the middle of each pin shape. Each
     # strap is therefore also given as pieces 2.16 um long, which lie inside it and add no
     # metal, so that the parent sees the current spread along the strap.
+    # A level fed from bumps has no parent grid, so it keeps its straps whole.
     set piece 2160
-    foreach net {VDD VSS} {
+    foreach net [expr {[info exists bump_pitch] ? {} : {VDD VSS}}] {
         foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
             foreach bpin [$bterm getBPins] {
                 foreach box [$bpin getBoxes] {

@@ -30,8 +30,9 @@ foreach macro $macro_masters {
     read_liberty $kit_libs/$macro.lib
 }
 if {[info exists ::env(BLOCK_LIBS)]} {
+    set block_role [dict get {SS slow TT typical FF fast} $corner]
     foreach lib $::env(BLOCK_LIBS) {
-        read_liberty $lib
+        read_liberty [string map [list _slow.lib _$block_role.lib] $lib]
     }
 }
 

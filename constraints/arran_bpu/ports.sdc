@@ -1,7 +1,11 @@
 # Top ports, arranged by interface
 
 # Drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views leave the inputs undriven, since a timing model adds a driver's delay to
+# every arc of its input.
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

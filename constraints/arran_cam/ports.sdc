@@ -1,11 +1,10 @@
 # Partition ports, arranged by interface
 
 # Drive and load
-# The timing views for the top leave the clock port undriven, because a timing model would
-# add that driver's delay to every arc of the partition.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The timing views for the top leave every input undriven, because a timing model adds a
+# driver's delay to the arcs of its input, and of the clock port to every arc.
 if {![info exists timing_view]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5.0 [all_outputs]
 
