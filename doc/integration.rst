@@ -46,3 +46,25 @@ Scan: load SCAN_MODE, which sets ``test_mode``, then shift at up to 100 MHz on `
 with ``scan_en`` high. Hold ``rst_n`` and ``npu_rst_n`` high during scan, since the
 synchronized resets are loaded through the chains. In ``test_mode`` the ``npu_clk`` flops
 are clocked from ``clk``. ``scan_out`` is 0 outside ``test_mode``.
+
+Physical views
+--------------
+
+``make handoff LEVEL=arran_bpu`` writes the block's views into ``build/arran_bpu/handoff``:
+GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC. Each Liberty view is written
+in a session of its own, from the functional constraints with the inputs undriven, so the
+SoC's own drivers are timed once. The SRAM figures in them rest on typical-only views and
+are estimates.
+
+The die is 568.944 x 380.70 um. Signals use M1 to M7, with the pins on M4 and M6 at the
+west edge of the spine (points, readout, TAP, scan, ``clk`` and ``rst_n``) and at its east
+edge (the map stream, ``npu_clk`` and ``npu_rst_n``). M8 and M9
+carry only power, as a mesh of 0.46 um straps, VSS and VDD in turn, which the SoC's bumps
+feed directly. The bumps are taken on a 50 um array starting half a pitch from the die's
+lower-left corner, VDD where the column and row numbers add up to an even number, with a
+pad of at least 16 um. A 25 um square at 70% of the die width on the spine's centre line is
+left free of cells and of M1 to M7 for the SoC's thermal sensor and process monitor.
+
+At 418 mW with the functional workload the block drops 0.53% of its supply inside its
+mesh, and 0.53% with the BIST workload (estimates, ``runs/004-second-pass.rst``). The bumps
+and the package take the rest of the 3% limit.

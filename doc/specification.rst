@@ -412,10 +412,21 @@ Power
 The partition grid has M1 and M2 rails, M5 vertical and M6 horizontal straps, and M5
 straps over the macros' M4 supply pins. Its supply pins are its M6 straps. The top adds
 M7 straps and an M8 and M9 mesh fed from bumps on a 50 um array, VDD and VSS
-alternating, so each rail has one bump per 5,000 um2. Each bump feeds the mesh over its
+alternating, so each rail has one bump per 5,000 um2. M8 and M9 carry nothing else, so
+they are covered with 0.46 um straps 0.08 um apart, VSS and VDD in turn. Straps under
+0.5 um keep the kit's least spacing, so each net gets about 43% of each layer, against
+33% with the widest straps (2.0 um at 1.0 um spacing). Each bump feeds the mesh over its
 pad footprint, taken as a 16 um square, which no document fixes and which errs small, so
-the drop is not understated. The feed points lie 4 um apart on the M9 strap under each
-pad (``signoff/bump_sources.py`` prints them).
+the drop is not understated. The feed points lie on a 4 um grid over each pad, each on
+the nearest M9 strap of the bump's net (``signoff/bump_sources.py`` writes them into the
+sign-off configuration).
+
+A partition draws its current along the whole length of its M6 straps. The top's drop
+analysis reads the partition's abstract, and puts a block's current at the middle of each
+of its pin shapes, so the abstract lists each strap also as pieces 2.16 um long, which
+lie inside the strap. With each strap as one shape, the current of a partition entered
+the top's grid at 31 points on its centre line, and the estimate of the top's drop rose
+from 0.37% to 3.6% (``runs/004-second-pass.rst``).
 
 The static IR-drop limit is 3% per rail at 1.25 times the pass-two power. Drop is linear
 in current, so at the workload's own power the two levels together may drop 2.4%. The
