@@ -410,7 +410,12 @@ Power
 -----
 
 The partition grid has M1 and M2 rails, M5 vertical and M6 horizontal straps, and M5
-straps over the macros' M4 supply pins. Its supply pins are its M6 straps. The top adds
+straps over the macros' M4 supply pins. Its supply pins are its M6 straps. Where a row
+ends at a macro's halo, its rails are fed from one side only, through the first M5 strap of
+each net, which can lie a whole strap pitch (2.16 um) in. The busiest cells of the
+partition, the SRAM clock buffers and the hold buffers, gather at the macros' pins, so the
+partition keeps cells off each such row end up to the first strap of both nets
+(``runs/005-rail-ends.rst``). The top adds
 M7 straps and an M8 and M9 mesh fed from bumps on a 50 um array, VDD and VSS
 alternating, so each rail has one bump per 5,000 um2. M8 and M9 carry nothing else, so
 they are covered with 0.46 um straps 0.08 um apart, VSS and VDD in turn. Straps under

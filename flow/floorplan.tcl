@@ -111,14 +111,15 @@ proc cut_rows_under {x0 y0 x1 y1} {
 }
 
 # Keep-out
+# A new blockage is a hard one. odb's setSoft takes no argument and makes it soft, so it is
+# never called.
 set block [ord::get_db_block]
 foreach box $keepouts {
     lassign $box x0 y0 x1 y1
     cut_rows_under $x0 $y0 $x1 $y1
-    set blockage [odb::dbBlockage_create $block \
+    odb::dbBlockage_create $block \
         [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
-    $blockage setSoft 0
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
     foreach layer $keepout_layers {
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
             [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
@@ -127,12 +128,14 @@ foreach box $keepouts {
 }
 
 # Channels closed to cells
+# A channel keeps no rows, so that neither the placer nor timing repair puts a cell there and
+# no row in it needs taps.
 foreach box $placement_blockages {
     lassign $box x0 y0 x1 y1
-    set blockage [odb::dbBlockage_create $block \
+    cut_rows_under $x0 $y0 $x1 $y1
+    odb::dbBlockage_create $block \
         [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
-    $blockage setSoft 0
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
 }
 
 # Pin sides
@@ -157,6 +160,136 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # Power grid
 source $flow_dir/pdn.tcl
+
+# Rail ends beside macros
+# A row that ends at a macro's halo has rails fed from one side only, through the first
+# strap of each net that crosses it, up to one strap pitch in. A busy cell at the end of such
+# a stub, such as an SRAM clock buffer or a hold buffer at the macro's pins, then drops
+# several times more than one between two straps. Where the setting asks for it, a blockage
+# keeps cells off each stub, up to the first strap of both nets, so that every cell has a
+# strap of each net within half a strap pitch on at least one side. Rows at the core's edge
+# are left as they are.
+proc rail_straps {net layer} {
+    set straps {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+                continue
+            }
+            if {[$box getDY] > [$box getDX]} {
+                lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    if {[llength $straps] == 0} {
+        error "no $layer straps on $net for the rail-end blockages"
+    }
+    return $straps
+}
+
+# The parts of the span from x0 to x1 that no cell in cells covers
+proc free_spans {x0 x1 cells} {
+    set spans {}
+    foreach cell [lsort -integer -index 0 $cells] {
+        lassign $cell cell_x0 cell_x1
+        if {$cell_x1 <= $x0 || $cell_x0 >= $x1} {
+            continue
+        }
+        if {$cell_x0 > $x0} {
+            lappend spans [list $x0 $cell_x0]
+        }
+        set x0 [expr {max($x0, $cell_x1)}]
+    }
+    if {$x0 < $x1} {
+        lappend spans [list $x0 $x1]
+    }
+    return $spans
+}
+
+proc rail_end_blockages {layer} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set straps [concat [list [rail_straps VDD $layer]] [list [rail_straps VSS $layer]]]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set ends {}
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        set row_x0 [$bounds xMin]
+        set row_x1 [$bounds xMax]
+        set row_y0 [$bounds yMin]
+        set row_y1 [$bounds yMax]
+        # The first strap of each net from the row's west end, and the last one before its
+        # east end, among the straps that reach the row and lie wholly over it.
+        set first_x $row_x0
+        set last_x $row_x1
+        foreach net_straps $straps {
+            set first ""
+            set last ""
+            foreach strap $net_straps {
+                lassign $strap x0 x1 y0 y1
+                if {$y0 >= $row_y1 || $y1 <= $row_y0 || $x0 < $row_x0 || $x1 > $row_x1} {
+                    continue
+                }
+                if {$first eq "" || $x0 < $first} {
+                    set first $x0
+                }
+                if {$last eq "" || $x1 > $last} {
+                    set last $x1
+                }
+            }
+            if {$first eq ""} {
+                error "row [$row getName] has no $layer strap of every net"
+            }
+            set first_x [expr {max($first_x, $first)}]
+            set last_x [expr {min($last_x, $last)}]
+        }
+        set stubs {}
+        if {$row_x0 > [$core xMin] && $first_x > $row_x0} {
+            lappend stubs [list $row_x0 $first_x]
+        }
+        if {$row_x1 < [$core xMax] && $last_x < $row_x1} {
+            lappend stubs [list $last_x $row_x1]
+        }
+        # The end caps and taps on a stub stay, and the blockage leaves them out.
+        set cells [expr {[dict exists $fixed $row_y0] ? [dict get $fixed $row_y0] : {}}]
+        foreach stub $stubs {
+            foreach span [free_spans {*}$stub $cells] {
+                dict lappend ends $span [list $row_y0 $row_y1]
+            }
+        }
+    }
+    # Rows that end at one macro side share their ends, and their boxes are joined.
+    set count 0
+    set area 0.0
+    dict for {span rows} $ends {
+        lassign $span x0 x1
+        set rows [lsort -integer -index 0 $rows]
+        lassign [lindex $rows 0] y0 y1
+        foreach row [concat [lrange $rows 1 end] [list {{} {}}]] {
+            lassign $row next_y0 next_y1
+            if {$next_y0 ne "" && $next_y0 <= $y1} {
+                set y1 [expr {max($y1, $next_y1)}]
+                continue
+            }
+            odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+            incr count
+            set area [expr {$area + [ord::dbu_to_microns [expr {$x1 - $x0}]] \
+                * [ord::dbu_to_microns [expr {$y1 - $y0}]]}]
+            set y0 $next_y0
+            set y1 $next_y1
+        }
+    }
+    puts [format "Rail-end blockages: %d boxes, %.1f um2" $count $area]
+}
+if {$rail_end_layer ne ""} {
+    rail_end_blockages $rail_end_layer
+}
 
 # Checkpoint
 write_db $level_dir/floorplan.odb

@@ -122,6 +122,8 @@ set pin_ver_layers {M5}
 # the first M8 and M9 strap, a VSS one, from the core's edge.
 set grid_pin_layers {M9}
 set grid_top_layer M9
+# The top keeps cells on its rail ends: its drop is a quarter of its share.
+set rail_end_layer {}
 set bump_pitch 50.0
 set mesh_width 0.46
 set mesh_spacing 0.08

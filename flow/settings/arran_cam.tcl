@@ -97,6 +97,10 @@ set pin_ver_layers {M5}
 # Power grid
 set grid_pin_layers {M6}
 set grid_top_layer M6
+# Rows that end at a macro's halo are kept clear of cells up to the first M5 strap of both
+# nets, so that no busy cell at a macro's pins hangs on a rail fed from one side only
+# (floorplan, "Rail ends beside macros").
+set rail_end_layer M5
 
 # Routing
 set signal_layers {M2 M6}

@@ -1,0 +1,55 @@
+Rail ends beside macros, closed channels and the final sign-off
+================================================================
+
+After run 004 one own check still failed: the partition dropped 0.450% of the supply on VSS
+with the BIST workload (``make bist-ir``), against its 0.4% share, at the same spot beside
+the z-buffer register files where sign-off's functional analysis read 0.399%. This run
+found the cause, changed the partition's floorplan at it, and took both levels to GDS and
+a full sign-off run again. The RTL did not change (frozen at 00e3033).
+
+Repeat of the old layout
+------------------------
+
+The layouts were first rebuilt from commit 1bc7b9f on a new machine, with an empty build
+folder, at 8 threads. The partition's sign-off run on it (cam-6) passed with the figures of
+cam-5 to the last digit (setup +26.955 ps, hold +8.181 ps, 6,415.2 um2, 90.235 mW), and
+``make bist-ir`` gave 0.450% again. The flow repeats exactly at a fixed thread count.
+
+Cause
+-----
+
+Our own analysis of that layout (OpenROAD's static analysis, as in ``make bist-ir``, the
+scratch runs not kept) gave these readings:
+
+* With the macros' power set to zero the worst drop stayed at 3.15 mV on VSS and 3.01 mV
+  on VDD, the same as with it. The macros do not cause it.
+* The average drop was 0.07 mV. The worst pins all lie on the first few microns of a row
+  that starts at a macro's halo, on the macro's pin side: a hold buffer at (119.07, 83.16)
+  and the SRAM clock buffer beside it, east of register file 0; the same at register file
+  1 (119.1, 49.7) and at map macros 2 and 4 (73.8, 85.9 and 185.7, 84.8).
+* Those rows start at x = 118.80, 2.0 um east of the register file. The first M5 VSS strap
+  that lies over the row is at 120.42, 1.62 um in; the one at 118.26 ends west of the row
+  and joins nothing. Up to there the cells hang on the 18 nm M1 and M2 rails, fed from one
+  side only.
+
+A cell between two straps of its net is at most 1.08 um from each and is fed from both
+sides. A cell on such a stub can be 2.16 um from its only feed, and the macros' pin sides
+are where the busiest cells of the partition gather: the SRAM clock buffers, which switch
+every cycle, and the hold buffers of the macro inputs, which switch with each BIST address.
+
+Fix
+---
+
+The floorplan now puts a placement blockage on each row end beside a macro, from the row's
+end to the first M5 strap of both nets, leaving the end caps in place
+(``flow/floorplan.tcl``, "Rail ends beside macros"; the setting ``rail_end_layer``). The
+partition got 12 such boxes, 1,005 um2 in all. Its utilization does not change, since the
+figure counts cells and macros against the core. The top keeps cells on its rail ends,
+since its drop is a quarter of its share.
+
+Writing this showed that no blockage of the flow had ever been hard: odb's ``setSoft``
+takes no argument and marks a blockage soft whatever it is given, and the floorplan called
+``setSoft 0``. The placer keeps out of soft blockages but timing repair does not, and bpu-2
+had 7 repair buffers in the top's south channel between two partitions, which should hold
+no cells. Blockages are now left hard, and the channels lose their rows as the keep-out
+does, since a hard blockage over rows with end caps stops the detailed placer (DPL-0033).
