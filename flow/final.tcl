@@ -12,6 +12,20 @@ set_propagated_clock [all_clocks]
 # Every row is filled, since the layout deck checks the wells and implants across the rows.
 # Plain fillers carry no metal above the rails, so the routes stay as they are.
 # Each gap takes fillers of the flavour of the cells beside it.
+# A blockage that lies over rows, such as the rail-end ones, has done its work once the
+# cells are placed, and goes first, so that its rows are filled too.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds xMax] > [$box xMin] && [$bounds xMin] < [$box xMax]
+                && [$bounds yMax] > [$box yMin] && [$bounds yMin] < [$box yMax]} {
+            odb::dbBlockage_destroy $blockage
+            break
+        }
+    }
+}
 set fillers {}
 foreach vt $vt_flavours {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
