@@ -53,3 +53,47 @@ takes no argument and marks a blockage soft whatever it is given, and the floorp
 had 7 repair buffers in the top's south channel between two partitions, which should hold
 no cells. Blockages are now left hard, and the channels lose their rows as the keep-out
 does, since a hard blockage over rows with end caps stops the detailed placer (DPL-0033).
+
+The first full sign-off run of the new partition (cam-7) failed one item of ``lvs``: 482
+n-wells reached no tap, since the filler placement keeps out of blockages too, and the
+rail ends stayed empty. The final stage now removes every blockage that lies over rows
+before the fill, so that every row is filled again (``flow/final.tcl``). Fill cells draw no
+current, so the drop figures stand.
+
+Partition results
+-----------------
+
+All on the partition layout of commit bffdf36 (RTL of 00e3033), built at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cam-6 (old floorplan)
+     - cam-8 (rail-end blockages)
+   * - Setup, SS (ps)
+     - +27.0
+     - +31.0
+   * - Hold, FF (ps)
+     - +8.2
+     - +4.7
+   * - Sign-off drop, functional workload, VDD and VSS
+     - 0.399%, 0.399% (cam-5)
+     - 0.268%, 0.272%
+   * - Own drop, BIST workload (``make bist-ir``), VDD and VSS
+     - 0.430%, 0.450%
+     - 0.244%, 0.263%
+   * - Power, functional workload (mW)
+     - 90.2
+     - 90.3
+   * - Standard-cell area (um2)
+     - 6,415
+     - 6,426
+
+cam-8 gave SIGNOFF PASS with 27 checks (``runs/signoff-arran_cam.txt``). The worst hold
+path, +4.7 ps at FF, is a scan connection inside the partition (``u_recip.r[2]`` to the
+scan input of ``u_pixel.u_high_1[26]``); the ECO's hold repair did not lengthen it even
+when asked for 10 ps of margin, and only added 746 buffers elsewhere, so the margin stayed
+at 3 ps. The new sign-off drop now sits in the register file itself, at its current's
+entry point, and no longer at a row end. The drop figures are estimates, since the SRAM
+power is the specification's.

@@ -79,3 +79,53 @@ report lines.
      - 0
      - 0
      - 5,120
+   * - :doc:`004-second-pass` cam-5
+     - arran_cam
+     - 00e3033
+     - sign-off, layout of cam-4
+     - +27.0
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,415
+   * - :doc:`004-second-pass` bpu-2
+     - arran_bpu
+     - a9ae3de
+     - sign-off
+     - +84.6
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 5,357
+   * - :doc:`005-rail-ends` cam-6
+     - arran_cam
+     - 1bc7b9f
+     - sign-off, rebuilt layout of cam-5
+     - +27.0
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,415
+   * - :doc:`005-rail-ends` cam-7
+     - arran_cam
+     - c442ca1
+     - sign-off, lvs failed (wells)
+     - +31.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 6,426
+   * - :doc:`005-rail-ends` cam-8
+     - arran_cam
+     - bffdf36
+     - sign-off
+     - +31.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 6,426
