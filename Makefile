@@ -152,11 +152,11 @@ check-layout-bad:
 		status=$$?; grep -h "^FAIL" build/$(PARTITION)/check_layout/bad_layout.log; \
 		test $$status -eq 1 && grep -q "^LAYOUT CHECK FAILED" build/$(PARTITION)/check_layout/bad_layout.log
 
-# Pictures of the placed levels
+# Pictures of the levels at a stage (STAGE), the top with the partition views it was built with
 pictures:
 	for level in $(PARTITION) $(TOP); do \
 		test -f build/$$level/$(STAGE).def || { echo "no $(STAGE) layout of $$level"; exit 1; }; \
-		lefs="$$(test $$level = $(TOP) && echo build/$(PARTITION)/views/$(PARTITION).lef)"; \
+		lefs="$$(test $$level = $(TOP) && echo build/$(PARTITION)/$(PARTITION_VIEWS)/$(PARTITION).lef)"; \
 		QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$$lefs" DEF=build/$$level/$(STAGE).def \
 			PNG=build/$$level/$$level.png WIDTH=$(PICTURE_WIDTH) \
 			openroad -no_init -no_splash -exit flow/picture.tcl > build/$$level/picture.log 2>&1 \
