@@ -489,3 +489,12 @@ so the top keeps four.
 The partition core grew because the first placement at 268 x 128 um already reached 55%
 before the clock tree and hold repair. The die follows from two partitions and their gap
 across, and two partitions and the spine up.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 00e3033, which added the top-level distribution registers. Both
+levels were taken to GDS and signed off on it (``runs/005-rail-ends.rst``, cam-8 and
+bpu-3). From here on
+an RTL change needs a reason from a report, a review or a failing test, and the reason is
+recorded in ``runs/`` with the change.

@@ -129,3 +129,13 @@ report lines.
      - 0
      - 0
      - 6,426
+   * - :doc:`005-rail-ends` bpu-3
+     - arran_bpu
+     - bffdf36
+     - sign-off
+     - +83.5
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 5,323
