@@ -97,3 +97,67 @@ when asked for 10 ps of margin, and only added 746 buffers elsewhere, so the mar
 at 3 ps. The new sign-off drop now sits in the register file itself, at its current's
 entry point, and no longer at a row end. The drop figures are estimates, since the SRAM
 power is the specification's.
+
+Top results
+-----------
+
+The top was taken from synthesis to GDS again with the new partition's hand-off views and
+the hard, rowless channels, in 8 minutes at 8 threads, and its full sign-off run (bpu-3)
+gave SIGNOFF PASS with 29 checks, ``levels`` among them (``runs/signoff-arran_bpu.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bpu-2 (run 004)
+     - bpu-3
+   * - Setup, SS (ps)
+     - +84.6
+     - +83.5
+   * - Hold, FF (ps)
+     - +7.6
+     - +9.9
+   * - Sign-off drop, VDD and VSS
+     - 0.529%, 0.504%
+     - 0.490%, 0.509%
+   * - Own drop, BIST workload (``make bist-ir``)
+     - 0.530%
+     - 0.496% (VDD; VSS 0.434%) at 236 mW
+   * - Power (mW)
+     - 418.2
+     - 418.4
+   * - Standard-cell area (um2)
+     - 5,357
+     - 5,323
+
+The worst setup path runs from ``hist_tready`` into the readout, the worst hold path is a
+scan connection inside the readout. The two levels' drops together are 0.78% with the
+functional workload (0.272% and 0.509%) and 0.76% with the BIST workload, against the
+requirement's 2.4% at the workload's own power.
+
+Own checks on these layouts
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift simulation, both final netlists (``make scan-sim``)
+     - 32 of 32 chains pass; partition chains 1,299 to 1,300 flops, top 811 to 812 with
+       5 lockup latches
+   * - ``tests/check_targets.py``
+     - passes: SLVT 10.2% in the partition and 8.3% at the top, utilization 53.0%,
+       channels 11.66 um, 32 chains, layers
+   * - Latency and four-state reset probes (``make probes``)
+     - 31 cycles; no control output unknown after reset
+   * - Static drop with the BIST workload (``make bist-ir``)
+     - partition 0.263% against 0.4%, top 0.496% against 2.0%: both pass
+   * - Flat timing (``make flat-timing``)
+     - passes in every mode at SS and FF: setup +30.8 ps at SS (func, bist),
+       hold +4.7 ps at FF, on the same scan connection inside the partition as in the
+       partition's own run; the worst paths across the partition's edge have +133.4 ps of
+       setup and +42.8 ps of hold
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed in 14.5 minutes at commit
+63bdb6b.

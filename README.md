@@ -9,38 +9,40 @@ top (`arran_bpu`) counts the results in a 64 x 64 x 8 class histogram and stream
 on request. It is built in ASAP7 for 1.06 GHz, with 56 SRAM macros, full scan, March C-
 memory BIST and an IEEE 1149.1 TAP.
 
-![Placed top level](runs/arran_bpu.png)
+![Routed top level](runs/arran_bpu.png)
 
-The design is **not signed off**. The camera partition gives SIGNOFF PASS. The top is
-routed to GDS and has had one full sign-off run, and its open items, above all its IR
-drop, are listed in `signoff/pending` with their figures. Where a target is measured by
-one of the project's own scripts, the table names it.
+Both levels are **signed off**: `signoff run` gives SIGNOFF PASS on the camera partition
+(cam-8) and on the top with the routed partition's views (bpu-3), on the layouts of commit
+bffdf36 and the RTL frozen at commit 00e3033. Nothing stands in `signoff/pending`. The
+targets that the command does not measure are checked by the project's own scripts, which
+the table names.
 
 ## Targets and measured results
 
 Measured at the commits and runs named; the records are in `runs/`. Figures that rest on
 the SRAMs' typical-only timing views and on the specification's SRAM power are
-estimates.
+estimates. The RTL is frozen at commit 00e3033.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 0.943 ns | partition +27.0 ps; top -4.4 ps on one map-data path (after the scan-input fix; -150 ps in bpu-1) | 003, 7b08577 |
+| Core clock, setup at SS, every mode | 0.943 ns | partition +31.0 ps; top +83.5 ps | cam-8, bpu-3 (005, bffdf36) |
 | Placed setup at SS (func, bist, shift, capture) | within 47 ps of the period | partition +35.3, +35.3, +3,707.7, +3,707.7 ps; top -3.6, -3.6, +359.7, +359.7 ps | 002, 5e7c26c |
-| Hold at FF, every mode | 0 ps | partition +8.2 ps; top +8.1 ps | 003, 7b08577 |
-| Flat timing across the hierarchy | met | -24.6 ps setup (48 endpoints, reset into `u_cam3`, map data into `u_cam2`), hold met | 003, `make flat-timing` |
-| Throughput, pass one and pass two | at least 0.99 points a cycle | 1.0000 and 1.0000 | bench `+test=workload`, af898bf |
-| Latency, point to histogram write | at most 40 cycles | 31 cycles | `make probes`, af898bf |
-| Cells, partition and top (planned) | 28,000 and 17,000 | 35,828 and 25,113 at synthesis (`HIST_BANKS` = 4) | 001, `make synth` |
-| SLVT share | at most 25% of cells | partition 9.2%, top 13.0% | `tests/check_targets.py`, 003 |
-| Partition utilization, routed | 54% | 53.0% | `tests/check_targets.py`, 003 |
-| Plain top channels | at most 12 um | 11.66 um | `tests/check_targets.py`, 003 |
-| Scan chains | at most 32, 1,500 flops, 5% | 32 chains; partition 1,299 to 1,300, top 745 to 746 | `tests/check_targets.py`, 003 |
-| Scan shift simulation, final netlists | every chain passes | 32 of 32 | `make scan-sim`, 003 |
-| BIST on every macro, gate level | within 20,000 cycles | 2,565 cycles; passes on both levels' final netlists | sign-off gatesim, 003 |
-| Static IR drop | partition 0.4%, top 2.0% (3% in all at 1.25 times) | partition 0.399% (estimate); top 9.47% | 003 cam-4 and bpu-1 |
-| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 003 |
-| DRC and LVS | clean | clean at both levels | 003 |
-| Sign-off | SIGNOFF PASS at every level | partition: **SIGNOFF PASS**, 27 checks (`runs/signoff-arran_cam.txt`); top: 23 checks passed, `slack`, `crossings`, `constrained`, `exceptions`, `ir`, `levels` and `record` failed (bpu-1) | partition at e42c908 with the layout of 7b08577; top 003 |
+| Hold at FF, every mode | 0 ps | partition +4.7 ps; top +9.9 ps | cam-8, bpu-3 |
+| Flat timing across the hierarchy, every mode at SS and FF | met | +30.8 ps setup (SS, func and bist), +4.7 ps hold (FF, the partition's own scan path); worst boundary path +133.4 ps setup, +42.8 ps hold | `make flat-timing` on bpu-3 and cam-8 (005) |
+| Throughput, pass one and pass two | at least 0.99 points a cycle | 1.0000 and 1.0000 | bench `+test=workload` in cam-8 and bpu-3 |
+| Latency, point to histogram write | at most 40 cycles | 31 cycles | `make probes`, 00e3033 (005) |
+| Cells, partition and top (planned) | 28,000 and 17,000 | 35,828 and 25,113 at the first synthesis (`HIST_BANKS` = 4); partition 35,816 and top 26,195 at 00e3033 | 001, `make synth`; cam-8, bpu-3 |
+| SLVT share | at most 25% of cells | partition 10.2%, top 8.3% | `tests/check_targets.py`, 005 |
+| Partition utilization, routed | 54% | 53.0% | `tests/check_targets.py`, 005 |
+| Plain top channels | at most 12 um | 11.66 um | `tests/check_targets.py`, 005 |
+| Scan chains | at most 32, 1,500 flops, 5% | 32 chains; partition 1,299 to 1,300, top 811 to 812 | `tests/check_targets.py`, 005 |
+| Scan shift simulation, final netlists | every chain passes | 32 of 32 | `make scan-sim`, 005 |
+| BIST on every macro, gate level | within 20,000 cycles | passes on both levels' final netlists; 2,565 cycles, counted in run 003 on the same RTL and bench | sign-off gatesim, cam-8 and bpu-3; 003 |
+| Static IR drop, functional workload | partition 0.4%, top 2.0% (3% in all at 1.25 times) | partition 0.272%; top 0.509% (estimates) | cam-8, bpu-3 |
+| Static IR drop, BIST workload | as above | partition 0.263%; top 0.496% (own analysis, estimates) | `make bist-ir`, 005 |
+| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 005 |
+| DRC and LVS | clean | clean at both levels | cam-8, bpu-3 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at both levels: partition 27 checks (cam-8, `runs/signoff-arran_cam.txt`), top 29 checks (bpu-3, `runs/signoff-arran_bpu.txt`) | 005 |
 
 ## Documents
 
@@ -84,6 +86,9 @@ early sign-off run on both levels and the layout check. Other targets:
 | `python3 tests/check_targets.py` | SLVT share, routed utilization, channels, chains and layers |
 | `make check-layout LEVEL=arran_cam` | Utilization, keep-out, pins, macros, chains and layers |
 
+The layout stages run at 8 threads (`THREADS=8`) for every recorded figure, since a
+layout repeats exactly only at a fixed thread count.
+
 Build results go to `build/`, which may be a link to a cache folder. It is never
 committed.
 
@@ -92,5 +97,7 @@ committed.
 Each level is judged by `signoff run signoff/LEVEL.toml` from the project's root. The top
 reads the routed partition's views with `-D partition_views=handoff`, after
 `make handoff LEVEL=arran_cam`; CI reads the early views from the partition's placement.
-Open items stand in `signoff/pending`, and the own checks that the command does not make
-are the probes, the scan shift simulation, flat timing and `tests/check_targets.py`.
+A partition's run reads the top's bench, so it must be repeated after any change to the
+top's RTL before the top's `levels` check passes. Open items would stand in
+`signoff/pending`; none is open. The own checks that the command does not make are the probes, the scan shift
+simulation, flat timing, the BIST-workload drop analysis and `tests/check_targets.py`.
