@@ -6,7 +6,9 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 
 LEVEL ?= arran_cam
-THREADS ?= 4
+# Layout stages repeat exactly only at a fixed thread count, and every recorded layout was
+# built at 8, so 8 is the default: a build from an empty folder gives the same layouts.
+THREADS ?= 8
 SYNTH_THREADS ?= 8
 
 # Design description
