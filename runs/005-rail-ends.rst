@@ -149,6 +149,13 @@ Own checks on these layouts
    * - ``tests/check_targets.py``
      - passes: SLVT 10.2% in the partition and 8.3% at the top, utilization 53.0%,
        channels 11.66 um, 32 chains, layers
+   * - Gate-level BIST on the final netlists (sign-off's ``gatesim`` in cam-8 and bpu-3,
+       bench ``+test=bist``)
+     - passes from all four start states at both levels: BIST_STATUS shows done with all
+       56 fail flags clear at the first capture, 4,033 ``clk`` cycles after BIST_RUN, and
+       4,034 for the run after ``tap_trst_n``. The bench reads the status over the TAP
+       only after reading the signature register, so the count is an upper bound on the
+       BIST run, not its length.
    * - Latency and four-state reset probes (``make probes``)
      - 31 cycles; no control output unknown after reset
    * - Static drop with the BIST workload (``make bist-ir``)

@@ -37,7 +37,7 @@ estimates. The RTL is frozen at commit 00e3033.
 | Plain top channels | at most 12 um | 11.66 um | `tests/check_targets.py`, 005 |
 | Scan chains | at most 32, 1,500 flops, 5% | 32 chains; partition 1,299 to 1,300, top 811 to 812 | `tests/check_targets.py`, 005 |
 | Scan shift simulation, final netlists | every chain passes | 32 of 32 | `make scan-sim`, 005 |
-| BIST on every macro, gate level | within 20,000 cycles | passes on both levels' final netlists; 2,565 cycles, counted in run 003 on the same RTL and bench | sign-off gatesim, cam-8 and bpu-3; 003 |
+| BIST on every macro, gate level | within 20,000 cycles | passes on both levels' final netlists from four start states: done with all 56 fail flags clear at the bench's first status capture, 4,033 cycles after BIST_RUN (an upper bound, since the status is read over the TAP) | sign-off gatesim, cam-8 and bpu-3 (005) |
 | Static IR drop, functional workload | partition 0.4%, top 2.0% (3% in all at 1.25 times) | partition 0.272%; top 0.509% (estimates) | cam-8, bpu-3 |
 | Static IR drop, BIST workload | as above | partition 0.263%; top 0.496% (own analysis, estimates) | `make bist-ir`, 005 |
 | Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 005 |
@@ -86,8 +86,8 @@ early sign-off run on both levels and the layout check. Other targets:
 | `python3 tests/check_targets.py` | SLVT share, routed utilization, channels, chains and layers |
 | `make check-layout LEVEL=arran_cam` | Utilization, keep-out, pins, macros, chains and layers |
 
-The layout stages run at 8 threads (`THREADS=8`) for every recorded figure, since a
-layout repeats exactly only at a fixed thread count.
+The layout stages run at 8 threads (`THREADS=8`, the default) for every recorded figure,
+since a layout repeats exactly only at a fixed thread count.
 
 Build results go to `build/`, which may be a link to a cache folder. It is never
 committed.
