@@ -139,3 +139,23 @@ report lines.
      - 0
      - 0
      - 5,323
+   * - :doc:`006-release` cam-9
+     - arran_cam
+     - 9bd5bd1
+     - release sign-off, rebuilt from an empty folder
+     - +31.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 6,426
+   * - :doc:`006-release` bpu-4
+     - arran_bpu
+     - 9bd5bd1
+     - release sign-off, rebuilt from an empty folder
+     - +83.5
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 5,323

@@ -13,7 +13,9 @@ memory BIST and an IEEE 1149.1 TAP.
 
 Both levels are **signed off**: `signoff run` gives SIGNOFF PASS on the camera partition
 (cam-8) and on the top with the routed partition's views (bpu-3), on the layouts of commit
-bffdf36 and the RTL frozen at commit 00e3033. Nothing stands in `signoff/pending`. The
+bffdf36 and the RTL frozen at commit 00e3033. A build from an empty folder at commit 9bd5bd1
+gives the same layouts, and `signoff run --release` passes on both levels (cam-9, bpu-4;
+`runs/006-release.rst`). Nothing stands in `signoff/pending`. The
 targets that the command does not measure are checked by the project's own scripts, which
 the table names.
 
@@ -42,7 +44,7 @@ estimates. The RTL is frozen at commit 00e3033.
 | Static IR drop, BIST workload | as above | partition 0.263%; top 0.496% (own analysis, estimates) | `make bist-ir`, 005 |
 | Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 005 |
 | DRC and LVS | clean | clean at both levels | cam-8, bpu-3 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at both levels: partition 27 checks (cam-8, `runs/signoff-arran_cam.txt`), top 29 checks (bpu-3, `runs/signoff-arran_bpu.txt`) | 005 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at both levels: partition 27 checks (cam-8, `runs/signoff-arran_cam.txt`), top 29 checks (bpu-3, `runs/signoff-arran_bpu.txt`); release bars pass on both levels rebuilt from an empty folder (cam-9, bpu-4) | 005; 006, 9bd5bd1 |
 
 ## Documents
 
