@@ -79,3 +79,9 @@ min = 0.99
 [[goal]]
 figure = "bench_pass2_points_per_cycle"
 min = 0.99
+
+# Outline set at RTL freeze: a 3:2 die of two partitions at 54% utilization and their
+# channel of at most 12 um across, and two partitions and the spine up
+[[goal]]
+figure = "die_area_um2"
+max = 214500

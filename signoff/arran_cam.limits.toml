@@ -25,3 +25,9 @@ name = "clk"
 modes = ["func", "bist"]
 period_ns = 0.943
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the specification's 54% utilization of the routed partition (cells, taps and
+# macros over the core, about 18,900 um2 used), set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 36000
