@@ -471,7 +471,7 @@ so the top keeps four.
      - 002
    * - Partition core
      - 268 x 128 um
-     - 276.48 x 132.3 um
+     - 274.32 x 130.14 um (die 276.48 x 132.3 um)
      - 002
    * - Partition utilization, placed
      - 54% routed
@@ -489,6 +489,49 @@ so the top keeps four.
 The partition core grew because the first placement at 268 x 128 um already reached 55%
 before the clock tree and hold repair. The die follows from two partitions and their gap
 across, and two partitions and the spine up.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline above was sized from placement, and the routed partition then used less than
+planned. In cam-8 (``runs/005-rail-ends.rst``) the cells, taps and macros took 18,918 um2
+of a 35,700 um2 core, or 53.0%. At 54% the core needs 35,030 um2, so the outline was redone
+from that figure.
+
+The top is 3:2, so its area follows from the partition's width, and the width is what
+shrinks. The partition loses 2.16 um of width, one strap pitch, and 1.62 um of height (six
+rows), which keeps the logic above the 84 um map macros at 44.5 um. Its core is then
+272.16 x 128.52 um (34,978 um2, 54.1% at the cam-8 figure) and its die 274.32 x 130.68 um
+(35,848 um2). The top keeps its 11.66 um channels, so its width is 564.624 um. Of the
+heights near 3:2 the top takes 376.92 um, which puts the north partitions' origin on the
+0.048 um grid that macros are placed on and leaves a spine of 111.24 um. The die is then
+212,818 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - cam-8 and bpu-3
+     - At RTL freeze
+   * - Partition die
+     - at most 36,000 um2
+     - 276.48 x 132.3 um (36,578 um2)
+     - 274.32 x 130.68 um (35,848 um2)
+   * - Partition utilization, routed
+     - 54%, within 0.5 points
+     - 53.0%
+     - 54.1% (estimate from cam-8)
+   * - Top die
+     - at most 214,500 um2
+     - 568.944 x 380.70 um (216,597 um2)
+     - 564.624 x 376.92 um (212,818 um2)
+   * - Spine height
+     - holds the histogram macros
+     - 111.8 um
+     - 111.24 um
+
+The README gives the figures that the layouts on this outline reached.
 
 RTL freeze
 ----------

@@ -198,51 +198,49 @@ sources.VDD = [
     ["M9", 71.24, 275], ["M9", 71.24, 279], ["M9", 71.24, 283], ["M9", 74.48, 267],
     ["M9", 74.48, 271], ["M9", 74.48, 275], ["M9", 74.48, 279], ["M9", 74.48, 283],
     ["M9", 78.8, 267], ["M9", 78.8, 271], ["M9", 78.8, 275], ["M9", 78.8, 279],
-    ["M9", 78.8, 283], ["M9", 71.24, 367], ["M9", 71.24, 371], ["M9", 71.24, 375],
-    ["M9", 74.48, 367], ["M9", 74.48, 371], ["M9", 74.48, 375], ["M9", 78.8, 367],
-    ["M9", 78.8, 371], ["M9", 78.8, 375], ["M9", 120.92, 17], ["M9", 120.92, 21],
-    ["M9", 120.92, 25], ["M9", 120.92, 29], ["M9", 120.92, 33], ["M9", 125.24, 17],
-    ["M9", 125.24, 21], ["M9", 125.24, 25], ["M9", 125.24, 29], ["M9", 125.24, 33],
-    ["M9", 128.48, 17], ["M9", 128.48, 21], ["M9", 128.48, 25], ["M9", 128.48, 29],
-    ["M9", 128.48, 33], ["M9", 132.8, 17], ["M9", 132.8, 21], ["M9", 132.8, 25],
-    ["M9", 132.8, 29], ["M9", 132.8, 33], ["M9", 120.92, 117], ["M9", 120.92, 121],
-    ["M9", 120.92, 125], ["M9", 120.92, 129], ["M9", 120.92, 133], ["M9", 125.24, 117],
-    ["M9", 125.24, 121], ["M9", 125.24, 125], ["M9", 125.24, 129], ["M9", 125.24, 133],
-    ["M9", 128.48, 117], ["M9", 128.48, 121], ["M9", 128.48, 125], ["M9", 128.48, 129],
-    ["M9", 128.48, 133], ["M9", 132.8, 117], ["M9", 132.8, 121], ["M9", 132.8, 125],
-    ["M9", 132.8, 129], ["M9", 132.8, 133], ["M9", 120.92, 217], ["M9", 120.92, 221],
-    ["M9", 120.92, 225], ["M9", 120.92, 229], ["M9", 120.92, 233], ["M9", 125.24, 217],
-    ["M9", 125.24, 221], ["M9", 125.24, 225], ["M9", 125.24, 229], ["M9", 125.24, 233],
-    ["M9", 128.48, 217], ["M9", 128.48, 221], ["M9", 128.48, 225], ["M9", 128.48, 229],
-    ["M9", 128.48, 233], ["M9", 132.8, 217], ["M9", 132.8, 221], ["M9", 132.8, 225],
-    ["M9", 132.8, 229], ["M9", 132.8, 233], ["M9", 120.92, 317], ["M9", 120.92, 321],
-    ["M9", 120.92, 325], ["M9", 120.92, 329], ["M9", 120.92, 333], ["M9", 125.24, 317],
-    ["M9", 125.24, 321], ["M9", 125.24, 325], ["M9", 125.24, 329], ["M9", 125.24, 333],
-    ["M9", 128.48, 317], ["M9", 128.48, 321], ["M9", 128.48, 325], ["M9", 128.48, 329],
-    ["M9", 128.48, 333], ["M9", 132.8, 317], ["M9", 132.8, 321], ["M9", 132.8, 325],
-    ["M9", 132.8, 329], ["M9", 132.8, 333], ["M9", 167.36, 67], ["M9", 167.36, 71],
-    ["M9", 167.36, 75], ["M9", 167.36, 79], ["M9", 167.36, 83], ["M9", 170.6, 67],
-    ["M9", 170.6, 71], ["M9", 170.6, 75], ["M9", 170.6, 79], ["M9", 170.6, 83],
-    ["M9", 174.92, 67], ["M9", 174.92, 71], ["M9", 174.92, 75], ["M9", 174.92, 79],
-    ["M9", 174.92, 83], ["M9", 179.24, 67], ["M9", 179.24, 71], ["M9", 179.24, 75],
-    ["M9", 179.24, 79], ["M9", 179.24, 83], ["M9", 182.48, 67], ["M9", 182.48, 71],
-    ["M9", 182.48, 75], ["M9", 182.48, 79], ["M9", 182.48, 83], ["M9", 167.36, 167],
-    ["M9", 167.36, 171], ["M9", 167.36, 175], ["M9", 167.36, 179], ["M9", 167.36, 183],
-    ["M9", 170.6, 167], ["M9", 170.6, 171], ["M9", 170.6, 175], ["M9", 170.6, 179],
-    ["M9", 170.6, 183], ["M9", 174.92, 167], ["M9", 174.92, 171], ["M9", 174.92, 175],
-    ["M9", 174.92, 179], ["M9", 174.92, 183], ["M9", 179.24, 167], ["M9", 179.24, 171],
-    ["M9", 179.24, 175], ["M9", 179.24, 179], ["M9", 179.24, 183], ["M9", 182.48, 167],
-    ["M9", 182.48, 171], ["M9", 182.48, 175], ["M9", 182.48, 179], ["M9", 182.48, 183],
-    ["M9", 167.36, 267], ["M9", 167.36, 271], ["M9", 167.36, 275], ["M9", 167.36, 279],
-    ["M9", 167.36, 283], ["M9", 170.6, 267], ["M9", 170.6, 271], ["M9", 170.6, 275],
-    ["M9", 170.6, 279], ["M9", 170.6, 283], ["M9", 174.92, 267], ["M9", 174.92, 271],
-    ["M9", 174.92, 275], ["M9", 174.92, 279], ["M9", 174.92, 283], ["M9", 179.24, 267],
-    ["M9", 179.24, 271], ["M9", 179.24, 275], ["M9", 179.24, 279], ["M9", 179.24, 283],
-    ["M9", 182.48, 267], ["M9", 182.48, 271], ["M9", 182.48, 275], ["M9", 182.48, 279],
-    ["M9", 182.48, 283], ["M9", 167.36, 367], ["M9", 167.36, 371], ["M9", 167.36, 375],
-    ["M9", 170.6, 367], ["M9", 170.6, 371], ["M9", 170.6, 375], ["M9", 174.92, 367],
-    ["M9", 174.92, 371], ["M9", 174.92, 375], ["M9", 179.24, 367], ["M9", 179.24, 371],
-    ["M9", 179.24, 375], ["M9", 182.48, 367], ["M9", 182.48, 371], ["M9", 182.48, 375],
+    ["M9", 78.8, 283], ["M9", 71.24, 367], ["M9", 71.24, 371], ["M9", 74.48, 367],
+    ["M9", 74.48, 371], ["M9", 78.8, 367], ["M9", 78.8, 371], ["M9", 120.92, 17],
+    ["M9", 120.92, 21], ["M9", 120.92, 25], ["M9", 120.92, 29], ["M9", 120.92, 33],
+    ["M9", 125.24, 17], ["M9", 125.24, 21], ["M9", 125.24, 25], ["M9", 125.24, 29],
+    ["M9", 125.24, 33], ["M9", 128.48, 17], ["M9", 128.48, 21], ["M9", 128.48, 25],
+    ["M9", 128.48, 29], ["M9", 128.48, 33], ["M9", 132.8, 17], ["M9", 132.8, 21],
+    ["M9", 132.8, 25], ["M9", 132.8, 29], ["M9", 132.8, 33], ["M9", 120.92, 117],
+    ["M9", 120.92, 121], ["M9", 120.92, 125], ["M9", 120.92, 129], ["M9", 120.92, 133],
+    ["M9", 125.24, 117], ["M9", 125.24, 121], ["M9", 125.24, 125], ["M9", 125.24, 129],
+    ["M9", 125.24, 133], ["M9", 128.48, 117], ["M9", 128.48, 121], ["M9", 128.48, 125],
+    ["M9", 128.48, 129], ["M9", 128.48, 133], ["M9", 132.8, 117], ["M9", 132.8, 121],
+    ["M9", 132.8, 125], ["M9", 132.8, 129], ["M9", 132.8, 133], ["M9", 120.92, 217],
+    ["M9", 120.92, 221], ["M9", 120.92, 225], ["M9", 120.92, 229], ["M9", 120.92, 233],
+    ["M9", 125.24, 217], ["M9", 125.24, 221], ["M9", 125.24, 225], ["M9", 125.24, 229],
+    ["M9", 125.24, 233], ["M9", 128.48, 217], ["M9", 128.48, 221], ["M9", 128.48, 225],
+    ["M9", 128.48, 229], ["M9", 128.48, 233], ["M9", 132.8, 217], ["M9", 132.8, 221],
+    ["M9", 132.8, 225], ["M9", 132.8, 229], ["M9", 132.8, 233], ["M9", 120.92, 317],
+    ["M9", 120.92, 321], ["M9", 120.92, 325], ["M9", 120.92, 329], ["M9", 120.92, 333],
+    ["M9", 125.24, 317], ["M9", 125.24, 321], ["M9", 125.24, 325], ["M9", 125.24, 329],
+    ["M9", 125.24, 333], ["M9", 128.48, 317], ["M9", 128.48, 321], ["M9", 128.48, 325],
+    ["M9", 128.48, 329], ["M9", 128.48, 333], ["M9", 132.8, 317], ["M9", 132.8, 321],
+    ["M9", 132.8, 325], ["M9", 132.8, 329], ["M9", 132.8, 333], ["M9", 167.36, 67],
+    ["M9", 167.36, 71], ["M9", 167.36, 75], ["M9", 167.36, 79], ["M9", 167.36, 83],
+    ["M9", 170.6, 67], ["M9", 170.6, 71], ["M9", 170.6, 75], ["M9", 170.6, 79],
+    ["M9", 170.6, 83], ["M9", 174.92, 67], ["M9", 174.92, 71], ["M9", 174.92, 75],
+    ["M9", 174.92, 79], ["M9", 174.92, 83], ["M9", 179.24, 67], ["M9", 179.24, 71],
+    ["M9", 179.24, 75], ["M9", 179.24, 79], ["M9", 179.24, 83], ["M9", 182.48, 67],
+    ["M9", 182.48, 71], ["M9", 182.48, 75], ["M9", 182.48, 79], ["M9", 182.48, 83],
+    ["M9", 167.36, 167], ["M9", 167.36, 171], ["M9", 167.36, 175], ["M9", 167.36, 179],
+    ["M9", 167.36, 183], ["M9", 170.6, 167], ["M9", 170.6, 171], ["M9", 170.6, 175],
+    ["M9", 170.6, 179], ["M9", 170.6, 183], ["M9", 174.92, 167], ["M9", 174.92, 171],
+    ["M9", 174.92, 175], ["M9", 174.92, 179], ["M9", 174.92, 183], ["M9", 179.24, 167],
+    ["M9", 179.24, 171], ["M9", 179.24, 175], ["M9", 179.24, 179], ["M9", 179.24, 183],
+    ["M9", 182.48, 167], ["M9", 182.48, 171], ["M9", 182.48, 175], ["M9", 182.48, 179],
+    ["M9", 182.48, 183], ["M9", 167.36, 267], ["M9", 167.36, 271], ["M9", 167.36, 275],
+    ["M9", 167.36, 279], ["M9", 167.36, 283], ["M9", 170.6, 267], ["M9", 170.6, 271],
+    ["M9", 170.6, 275], ["M9", 170.6, 279], ["M9", 170.6, 283], ["M9", 174.92, 267],
+    ["M9", 174.92, 271], ["M9", 174.92, 275], ["M9", 174.92, 279], ["M9", 174.92, 283],
+    ["M9", 179.24, 267], ["M9", 179.24, 271], ["M9", 179.24, 275], ["M9", 179.24, 279],
+    ["M9", 179.24, 283], ["M9", 182.48, 267], ["M9", 182.48, 271], ["M9", 182.48, 275],
+    ["M9", 182.48, 279], ["M9", 182.48, 283], ["M9", 167.36, 367], ["M9", 167.36, 371],
+    ["M9", 170.6, 367], ["M9", 170.6, 371], ["M9", 174.92, 367], ["M9", 174.92, 371],
+    ["M9", 179.24, 367], ["M9", 179.24, 371], ["M9", 182.48, 367], ["M9", 182.48, 371],
     ["M9", 217.04, 17], ["M9", 217.04, 21], ["M9", 217.04, 25], ["M9", 217.04, 29],
     ["M9", 217.04, 33], ["M9", 221.36, 17], ["M9", 221.36, 21], ["M9", 221.36, 25],
     ["M9", 221.36, 29], ["M9", 221.36, 33], ["M9", 224.6, 17], ["M9", 224.6, 21],
@@ -278,9 +276,8 @@ sources.VDD = [
     ["M9", 275.36, 279], ["M9", 275.36, 283], ["M9", 278.6, 267], ["M9", 278.6, 271],
     ["M9", 278.6, 275], ["M9", 278.6, 279], ["M9", 278.6, 283], ["M9", 282.92, 267],
     ["M9", 282.92, 271], ["M9", 282.92, 275], ["M9", 282.92, 279], ["M9", 282.92, 283],
-    ["M9", 271.04, 367], ["M9", 271.04, 371], ["M9", 271.04, 375], ["M9", 275.36, 367],
-    ["M9", 275.36, 371], ["M9", 275.36, 375], ["M9", 278.6, 367], ["M9", 278.6, 371],
-    ["M9", 278.6, 375], ["M9", 282.92, 367], ["M9", 282.92, 371], ["M9", 282.92, 375],
+    ["M9", 271.04, 367], ["M9", 271.04, 371], ["M9", 275.36, 367], ["M9", 275.36, 371],
+    ["M9", 278.6, 367], ["M9", 278.6, 371], ["M9", 282.92, 367], ["M9", 282.92, 371],
     ["M9", 317.48, 17], ["M9", 317.48, 21], ["M9", 317.48, 25], ["M9", 317.48, 29],
     ["M9", 317.48, 33], ["M9", 320.72, 17], ["M9", 320.72, 21], ["M9", 320.72, 25],
     ["M9", 320.72, 29], ["M9", 320.72, 33], ["M9", 325.04, 17], ["M9", 325.04, 21],
@@ -321,9 +318,8 @@ sources.VDD = [
     ["M9", 371.48, 279], ["M9", 371.48, 283], ["M9", 374.72, 267], ["M9", 374.72, 271],
     ["M9", 374.72, 275], ["M9", 374.72, 279], ["M9", 374.72, 283], ["M9", 379.04, 267],
     ["M9", 379.04, 271], ["M9", 379.04, 275], ["M9", 379.04, 279], ["M9", 379.04, 283],
-    ["M9", 367.16, 367], ["M9", 367.16, 371], ["M9", 367.16, 375], ["M9", 371.48, 367],
-    ["M9", 371.48, 371], ["M9", 371.48, 375], ["M9", 374.72, 367], ["M9", 374.72, 371],
-    ["M9", 374.72, 375], ["M9", 379.04, 367], ["M9", 379.04, 371], ["M9", 379.04, 375],
+    ["M9", 367.16, 367], ["M9", 367.16, 371], ["M9", 371.48, 367], ["M9", 371.48, 371],
+    ["M9", 374.72, 367], ["M9", 374.72, 371], ["M9", 379.04, 367], ["M9", 379.04, 371],
     ["M9", 421.16, 17], ["M9", 421.16, 21], ["M9", 421.16, 25], ["M9", 421.16, 29],
     ["M9", 421.16, 33], ["M9", 425.48, 17], ["M9", 425.48, 21], ["M9", 425.48, 25],
     ["M9", 425.48, 29], ["M9", 425.48, 33], ["M9", 428.72, 17], ["M9", 428.72, 21],
@@ -354,9 +350,8 @@ sources.VDD = [
     ["M9", 475.16, 279], ["M9", 475.16, 283], ["M9", 479.48, 267], ["M9", 479.48, 271],
     ["M9", 479.48, 275], ["M9", 479.48, 279], ["M9", 479.48, 283], ["M9", 482.72, 267],
     ["M9", 482.72, 271], ["M9", 482.72, 275], ["M9", 482.72, 279], ["M9", 482.72, 283],
-    ["M9", 470.84, 367], ["M9", 470.84, 371], ["M9", 470.84, 375], ["M9", 475.16, 367],
-    ["M9", 475.16, 371], ["M9", 475.16, 375], ["M9", 479.48, 367], ["M9", 479.48, 371],
-    ["M9", 479.48, 375], ["M9", 482.72, 367], ["M9", 482.72, 371], ["M9", 482.72, 375],
+    ["M9", 470.84, 367], ["M9", 470.84, 371], ["M9", 475.16, 367], ["M9", 475.16, 371],
+    ["M9", 479.48, 367], ["M9", 479.48, 371], ["M9", 482.72, 367], ["M9", 482.72, 371],
     ["M9", 517.28, 17], ["M9", 517.28, 21], ["M9", 517.28, 25], ["M9", 517.28, 29],
     ["M9", 517.28, 33], ["M9", 520.52, 17], ["M9", 520.52, 21], ["M9", 520.52, 25],
     ["M9", 520.52, 29], ["M9", 520.52, 33], ["M9", 524.84, 17], ["M9", 524.84, 21],
@@ -394,9 +389,8 @@ sources.VSS = [
     ["M9", 25.34, 279], ["M9", 25.34, 283], ["M9", 28.58, 267], ["M9", 28.58, 271],
     ["M9", 28.58, 275], ["M9", 28.58, 279], ["M9", 28.58, 283], ["M9", 32.9, 267],
     ["M9", 32.9, 271], ["M9", 32.9, 275], ["M9", 32.9, 279], ["M9", 32.9, 283],
-    ["M9", 21.02, 367], ["M9", 21.02, 371], ["M9", 21.02, 375], ["M9", 25.34, 367],
-    ["M9", 25.34, 371], ["M9", 25.34, 375], ["M9", 28.58, 367], ["M9", 28.58, 371],
-    ["M9", 28.58, 375], ["M9", 32.9, 367], ["M9", 32.9, 371], ["M9", 32.9, 375],
+    ["M9", 21.02, 367], ["M9", 21.02, 371], ["M9", 25.34, 367], ["M9", 25.34, 371],
+    ["M9", 28.58, 367], ["M9", 28.58, 371], ["M9", 32.9, 367], ["M9", 32.9, 371],
     ["M9", 67.46, 17], ["M9", 67.46, 21], ["M9", 67.46, 25], ["M9", 67.46, 29],
     ["M9", 67.46, 33], ["M9", 70.7, 17], ["M9", 70.7, 21], ["M9", 70.7, 25],
     ["M9", 70.7, 29], ["M9", 70.7, 33], ["M9", 75.02, 17], ["M9", 75.02, 21],
@@ -437,9 +431,8 @@ sources.VSS = [
     ["M9", 121.46, 279], ["M9", 121.46, 283], ["M9", 124.7, 267], ["M9", 124.7, 271],
     ["M9", 124.7, 275], ["M9", 124.7, 279], ["M9", 124.7, 283], ["M9", 129.02, 267],
     ["M9", 129.02, 271], ["M9", 129.02, 275], ["M9", 129.02, 279], ["M9", 129.02, 283],
-    ["M9", 117.14, 367], ["M9", 117.14, 371], ["M9", 117.14, 375], ["M9", 121.46, 367],
-    ["M9", 121.46, 371], ["M9", 121.46, 375], ["M9", 124.7, 367], ["M9", 124.7, 371],
-    ["M9", 124.7, 375], ["M9", 129.02, 367], ["M9", 129.02, 371], ["M9", 129.02, 375],
+    ["M9", 117.14, 367], ["M9", 117.14, 371], ["M9", 121.46, 367], ["M9", 121.46, 371],
+    ["M9", 124.7, 367], ["M9", 124.7, 371], ["M9", 129.02, 367], ["M9", 129.02, 371],
     ["M9", 171.14, 17], ["M9", 171.14, 21], ["M9", 171.14, 25], ["M9", 171.14, 29],
     ["M9", 171.14, 33], ["M9", 175.46, 17], ["M9", 175.46, 21], ["M9", 175.46, 25],
     ["M9", 175.46, 29], ["M9", 175.46, 33], ["M9", 178.7, 17], ["M9", 178.7, 21],
@@ -470,9 +463,8 @@ sources.VSS = [
     ["M9", 225.14, 279], ["M9", 225.14, 283], ["M9", 229.46, 267], ["M9", 229.46, 271],
     ["M9", 229.46, 275], ["M9", 229.46, 279], ["M9", 229.46, 283], ["M9", 232.7, 267],
     ["M9", 232.7, 271], ["M9", 232.7, 275], ["M9", 232.7, 279], ["M9", 232.7, 283],
-    ["M9", 220.82, 367], ["M9", 220.82, 371], ["M9", 220.82, 375], ["M9", 225.14, 367],
-    ["M9", 225.14, 371], ["M9", 225.14, 375], ["M9", 229.46, 367], ["M9", 229.46, 371],
-    ["M9", 229.46, 375], ["M9", 232.7, 367], ["M9", 232.7, 371], ["M9", 232.7, 375],
+    ["M9", 220.82, 367], ["M9", 220.82, 371], ["M9", 225.14, 367], ["M9", 225.14, 371],
+    ["M9", 229.46, 367], ["M9", 229.46, 371], ["M9", 232.7, 367], ["M9", 232.7, 371],
     ["M9", 267.26, 17], ["M9", 267.26, 21], ["M9", 267.26, 25], ["M9", 267.26, 29],
     ["M9", 267.26, 33], ["M9", 270.5, 17], ["M9", 270.5, 21], ["M9", 270.5, 25],
     ["M9", 270.5, 29], ["M9", 270.5, 33], ["M9", 274.82, 17], ["M9", 274.82, 21],
@@ -504,51 +496,49 @@ sources.VSS = [
     ["M9", 321.26, 275], ["M9", 321.26, 279], ["M9", 321.26, 283], ["M9", 324.5, 267],
     ["M9", 324.5, 271], ["M9", 324.5, 275], ["M9", 324.5, 279], ["M9", 324.5, 283],
     ["M9", 328.82, 267], ["M9", 328.82, 271], ["M9", 328.82, 275], ["M9", 328.82, 279],
-    ["M9", 328.82, 283], ["M9", 321.26, 367], ["M9", 321.26, 371], ["M9", 321.26, 375],
-    ["M9", 324.5, 367], ["M9", 324.5, 371], ["M9", 324.5, 375], ["M9", 328.82, 367],
-    ["M9", 328.82, 371], ["M9", 328.82, 375], ["M9", 370.94, 17], ["M9", 370.94, 21],
-    ["M9", 370.94, 25], ["M9", 370.94, 29], ["M9", 370.94, 33], ["M9", 375.26, 17],
-    ["M9", 375.26, 21], ["M9", 375.26, 25], ["M9", 375.26, 29], ["M9", 375.26, 33],
-    ["M9", 378.5, 17], ["M9", 378.5, 21], ["M9", 378.5, 25], ["M9", 378.5, 29],
-    ["M9", 378.5, 33], ["M9", 382.82, 17], ["M9", 382.82, 21], ["M9", 382.82, 25],
-    ["M9", 382.82, 29], ["M9", 382.82, 33], ["M9", 370.94, 117], ["M9", 370.94, 121],
-    ["M9", 370.94, 125], ["M9", 370.94, 129], ["M9", 370.94, 133], ["M9", 375.26, 117],
-    ["M9", 375.26, 121], ["M9", 375.26, 125], ["M9", 375.26, 129], ["M9", 375.26, 133],
-    ["M9", 378.5, 117], ["M9", 378.5, 121], ["M9", 378.5, 125], ["M9", 378.5, 129],
-    ["M9", 378.5, 133], ["M9", 382.82, 117], ["M9", 382.82, 121], ["M9", 382.82, 125],
-    ["M9", 382.82, 129], ["M9", 382.82, 133], ["M9", 370.94, 217], ["M9", 370.94, 221],
-    ["M9", 370.94, 225], ["M9", 370.94, 229], ["M9", 370.94, 233], ["M9", 375.26, 217],
-    ["M9", 375.26, 221], ["M9", 375.26, 225], ["M9", 375.26, 229], ["M9", 375.26, 233],
-    ["M9", 378.5, 217], ["M9", 378.5, 221], ["M9", 378.5, 225], ["M9", 378.5, 229],
-    ["M9", 378.5, 233], ["M9", 382.82, 217], ["M9", 382.82, 221], ["M9", 382.82, 225],
-    ["M9", 382.82, 229], ["M9", 382.82, 233], ["M9", 370.94, 317], ["M9", 370.94, 321],
-    ["M9", 370.94, 325], ["M9", 370.94, 329], ["M9", 370.94, 333], ["M9", 375.26, 317],
-    ["M9", 375.26, 321], ["M9", 375.26, 325], ["M9", 375.26, 329], ["M9", 375.26, 333],
-    ["M9", 378.5, 317], ["M9", 378.5, 321], ["M9", 378.5, 325], ["M9", 378.5, 329],
-    ["M9", 378.5, 333], ["M9", 382.82, 317], ["M9", 382.82, 321], ["M9", 382.82, 325],
-    ["M9", 382.82, 329], ["M9", 382.82, 333], ["M9", 417.38, 67], ["M9", 417.38, 71],
-    ["M9", 417.38, 75], ["M9", 417.38, 79], ["M9", 417.38, 83], ["M9", 420.62, 67],
-    ["M9", 420.62, 71], ["M9", 420.62, 75], ["M9", 420.62, 79], ["M9", 420.62, 83],
-    ["M9", 424.94, 67], ["M9", 424.94, 71], ["M9", 424.94, 75], ["M9", 424.94, 79],
-    ["M9", 424.94, 83], ["M9", 429.26, 67], ["M9", 429.26, 71], ["M9", 429.26, 75],
-    ["M9", 429.26, 79], ["M9", 429.26, 83], ["M9", 432.5, 67], ["M9", 432.5, 71],
-    ["M9", 432.5, 75], ["M9", 432.5, 79], ["M9", 432.5, 83], ["M9", 417.38, 167],
-    ["M9", 417.38, 171], ["M9", 417.38, 175], ["M9", 417.38, 179], ["M9", 417.38, 183],
-    ["M9", 420.62, 167], ["M9", 420.62, 171], ["M9", 420.62, 175], ["M9", 420.62, 179],
-    ["M9", 420.62, 183], ["M9", 424.94, 167], ["M9", 424.94, 171], ["M9", 424.94, 175],
-    ["M9", 424.94, 179], ["M9", 424.94, 183], ["M9", 429.26, 167], ["M9", 429.26, 171],
-    ["M9", 429.26, 175], ["M9", 429.26, 179], ["M9", 429.26, 183], ["M9", 432.5, 167],
-    ["M9", 432.5, 171], ["M9", 432.5, 175], ["M9", 432.5, 179], ["M9", 432.5, 183],
-    ["M9", 417.38, 267], ["M9", 417.38, 271], ["M9", 417.38, 275], ["M9", 417.38, 279],
-    ["M9", 417.38, 283], ["M9", 420.62, 267], ["M9", 420.62, 271], ["M9", 420.62, 275],
-    ["M9", 420.62, 279], ["M9", 420.62, 283], ["M9", 424.94, 267], ["M9", 424.94, 271],
-    ["M9", 424.94, 275], ["M9", 424.94, 279], ["M9", 424.94, 283], ["M9", 429.26, 267],
-    ["M9", 429.26, 271], ["M9", 429.26, 275], ["M9", 429.26, 279], ["M9", 429.26, 283],
-    ["M9", 432.5, 267], ["M9", 432.5, 271], ["M9", 432.5, 275], ["M9", 432.5, 279],
-    ["M9", 432.5, 283], ["M9", 417.38, 367], ["M9", 417.38, 371], ["M9", 417.38, 375],
-    ["M9", 420.62, 367], ["M9", 420.62, 371], ["M9", 420.62, 375], ["M9", 424.94, 367],
-    ["M9", 424.94, 371], ["M9", 424.94, 375], ["M9", 429.26, 367], ["M9", 429.26, 371],
-    ["M9", 429.26, 375], ["M9", 432.5, 367], ["M9", 432.5, 371], ["M9", 432.5, 375],
+    ["M9", 328.82, 283], ["M9", 321.26, 367], ["M9", 321.26, 371], ["M9", 324.5, 367],
+    ["M9", 324.5, 371], ["M9", 328.82, 367], ["M9", 328.82, 371], ["M9", 370.94, 17],
+    ["M9", 370.94, 21], ["M9", 370.94, 25], ["M9", 370.94, 29], ["M9", 370.94, 33],
+    ["M9", 375.26, 17], ["M9", 375.26, 21], ["M9", 375.26, 25], ["M9", 375.26, 29],
+    ["M9", 375.26, 33], ["M9", 378.5, 17], ["M9", 378.5, 21], ["M9", 378.5, 25],
+    ["M9", 378.5, 29], ["M9", 378.5, 33], ["M9", 382.82, 17], ["M9", 382.82, 21],
+    ["M9", 382.82, 25], ["M9", 382.82, 29], ["M9", 382.82, 33], ["M9", 370.94, 117],
+    ["M9", 370.94, 121], ["M9", 370.94, 125], ["M9", 370.94, 129], ["M9", 370.94, 133],
+    ["M9", 375.26, 117], ["M9", 375.26, 121], ["M9", 375.26, 125], ["M9", 375.26, 129],
+    ["M9", 375.26, 133], ["M9", 378.5, 117], ["M9", 378.5, 121], ["M9", 378.5, 125],
+    ["M9", 378.5, 129], ["M9", 378.5, 133], ["M9", 382.82, 117], ["M9", 382.82, 121],
+    ["M9", 382.82, 125], ["M9", 382.82, 129], ["M9", 382.82, 133], ["M9", 370.94, 217],
+    ["M9", 370.94, 221], ["M9", 370.94, 225], ["M9", 370.94, 229], ["M9", 370.94, 233],
+    ["M9", 375.26, 217], ["M9", 375.26, 221], ["M9", 375.26, 225], ["M9", 375.26, 229],
+    ["M9", 375.26, 233], ["M9", 378.5, 217], ["M9", 378.5, 221], ["M9", 378.5, 225],
+    ["M9", 378.5, 229], ["M9", 378.5, 233], ["M9", 382.82, 217], ["M9", 382.82, 221],
+    ["M9", 382.82, 225], ["M9", 382.82, 229], ["M9", 382.82, 233], ["M9", 370.94, 317],
+    ["M9", 370.94, 321], ["M9", 370.94, 325], ["M9", 370.94, 329], ["M9", 370.94, 333],
+    ["M9", 375.26, 317], ["M9", 375.26, 321], ["M9", 375.26, 325], ["M9", 375.26, 329],
+    ["M9", 375.26, 333], ["M9", 378.5, 317], ["M9", 378.5, 321], ["M9", 378.5, 325],
+    ["M9", 378.5, 329], ["M9", 378.5, 333], ["M9", 382.82, 317], ["M9", 382.82, 321],
+    ["M9", 382.82, 325], ["M9", 382.82, 329], ["M9", 382.82, 333], ["M9", 417.38, 67],
+    ["M9", 417.38, 71], ["M9", 417.38, 75], ["M9", 417.38, 79], ["M9", 417.38, 83],
+    ["M9", 420.62, 67], ["M9", 420.62, 71], ["M9", 420.62, 75], ["M9", 420.62, 79],
+    ["M9", 420.62, 83], ["M9", 424.94, 67], ["M9", 424.94, 71], ["M9", 424.94, 75],
+    ["M9", 424.94, 79], ["M9", 424.94, 83], ["M9", 429.26, 67], ["M9", 429.26, 71],
+    ["M9", 429.26, 75], ["M9", 429.26, 79], ["M9", 429.26, 83], ["M9", 432.5, 67],
+    ["M9", 432.5, 71], ["M9", 432.5, 75], ["M9", 432.5, 79], ["M9", 432.5, 83],
+    ["M9", 417.38, 167], ["M9", 417.38, 171], ["M9", 417.38, 175], ["M9", 417.38, 179],
+    ["M9", 417.38, 183], ["M9", 420.62, 167], ["M9", 420.62, 171], ["M9", 420.62, 175],
+    ["M9", 420.62, 179], ["M9", 420.62, 183], ["M9", 424.94, 167], ["M9", 424.94, 171],
+    ["M9", 424.94, 175], ["M9", 424.94, 179], ["M9", 424.94, 183], ["M9", 429.26, 167],
+    ["M9", 429.26, 171], ["M9", 429.26, 175], ["M9", 429.26, 179], ["M9", 429.26, 183],
+    ["M9", 432.5, 167], ["M9", 432.5, 171], ["M9", 432.5, 175], ["M9", 432.5, 179],
+    ["M9", 432.5, 183], ["M9", 417.38, 267], ["M9", 417.38, 271], ["M9", 417.38, 275],
+    ["M9", 417.38, 279], ["M9", 417.38, 283], ["M9", 420.62, 267], ["M9", 420.62, 271],
+    ["M9", 420.62, 275], ["M9", 420.62, 279], ["M9", 420.62, 283], ["M9", 424.94, 267],
+    ["M9", 424.94, 271], ["M9", 424.94, 275], ["M9", 424.94, 279], ["M9", 424.94, 283],
+    ["M9", 429.26, 267], ["M9", 429.26, 271], ["M9", 429.26, 275], ["M9", 429.26, 279],
+    ["M9", 429.26, 283], ["M9", 432.5, 267], ["M9", 432.5, 271], ["M9", 432.5, 275],
+    ["M9", 432.5, 279], ["M9", 432.5, 283], ["M9", 417.38, 367], ["M9", 417.38, 371],
+    ["M9", 420.62, 367], ["M9", 420.62, 371], ["M9", 424.94, 367], ["M9", 424.94, 371],
+    ["M9", 429.26, 367], ["M9", 429.26, 371], ["M9", 432.5, 367], ["M9", 432.5, 371],
     ["M9", 467.06, 17], ["M9", 467.06, 21], ["M9", 467.06, 25], ["M9", 467.06, 29],
     ["M9", 467.06, 33], ["M9", 471.38, 17], ["M9", 471.38, 21], ["M9", 471.38, 25],
     ["M9", 471.38, 29], ["M9", 471.38, 33], ["M9", 474.62, 17], ["M9", 474.62, 21],
@@ -584,7 +574,6 @@ sources.VSS = [
     ["M9", 525.38, 279], ["M9", 525.38, 283], ["M9", 528.62, 267], ["M9", 528.62, 271],
     ["M9", 528.62, 275], ["M9", 528.62, 279], ["M9", 528.62, 283], ["M9", 532.94, 267],
     ["M9", 532.94, 271], ["M9", 532.94, 275], ["M9", 532.94, 279], ["M9", 532.94, 283],
-    ["M9", 521.06, 367], ["M9", 521.06, 371], ["M9", 521.06, 375], ["M9", 525.38, 367],
-    ["M9", 525.38, 371], ["M9", 525.38, 375], ["M9", 528.62, 367], ["M9", 528.62, 371],
-    ["M9", 528.62, 375], ["M9", 532.94, 367], ["M9", 532.94, 371], ["M9", 532.94, 375],
+    ["M9", 521.06, 367], ["M9", 521.06, 371], ["M9", 525.38, 367], ["M9", 525.38, 371],
+    ["M9", 528.62, 367], ["M9", 528.62, 371], ["M9", 532.94, 367], ["M9", 532.94, 371],
 ]

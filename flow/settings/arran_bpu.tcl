@@ -10,9 +10,11 @@ set tap_master TAPCELL_ASAP7_75t_L
 
 # Floorplan
 # The outline is 3:2. The width holds two partitions and a channel under 12 um between them,
-# and the height two partitions and the spine. A new partition outline changes both.
-set die_width 568.944
-set die_height 380.70
+# and the height two partitions and the spine. A new partition outline changes both. Of the
+# heights near 3:2, this one also puts the north partitions' origin on the 0.048 um grid
+# that macros are placed on.
+set die_width 564.624
+set die_height 376.92
 set core_margin 2.16
 set tap_distance 25
 set macro_halo 2.0

@@ -10,8 +10,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 # Floorplan
 # The core is sized for 54% utilization of the routed partition, including the scan swap,
 # the hold buffers at the macro inputs and timing repair.
-set die_width 276.48
-set die_height 132.3
+set die_width 274.32
+set die_height 130.68
 set core_margin 1.08
 set tap_distance 25
 set macro_halo 2.0
