@@ -166,6 +166,10 @@ reason = "lockup latches where a chain passes between npu_clk and clk flops"
 # signoff/bump_sources.py from the top's settings.
 [power]
 mode = "func"
+# The drop limit stands at pass-two power, so power is taken over the workload's pass-two
+# point stream, which the bench prints as FIGURE lines.
+from_ns = "pass2_start_ns"
+to_ns = "pass2_end_ns"
 sources.VDD = [
     ["M9", 17.24, 17], ["M9", 17.24, 21], ["M9", 17.24, 25], ["M9", 17.24, 29],
     ["M9", 17.24, 33], ["M9", 20.48, 17], ["M9", 20.48, 21], ["M9", 20.48, 25],

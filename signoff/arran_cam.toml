@@ -46,6 +46,13 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# Power
+# The drop limit stands at pass-two power, so power is taken over the workload's pass-two
+# point stream, which the bench prints as FIGURE lines.
+[power]
+from_ns = "pass2_start_ns"
+to_ns = "pass2_end_ns"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -267,6 +267,22 @@ module arran_tb;
     rate = real'(packets.size()) / real'(stream_cycles);
   endtask
 
+  // Pass-two window for power
+  // Power and drop are judged over the pass-two point stream, from its first accepted beat
+  // to its last.
+  bit      pass2_streaming = 1'b0;
+  realtime pass2_start_ns = -1.0;
+  realtime pass2_end_ns = -1.0;
+
+  always @(posedge clk) begin
+    if (pass2_streaming && pt_tvalid && pt_tready === 1'b1 && rst_n) begin
+      if (pass2_start_ns < 0.0) begin
+        pass2_start_ns = $realtime;
+      end
+      pass2_end_ns = $realtime;
+    end
+  end
+
   // Accepted packets, for the model in stream order
   bit [63:0] accepted[$];
   longint    packets_accepted = 0;
@@ -964,11 +980,18 @@ module arran_tb;
     timed_stream(points, rate_one);
     push(pass_packet(1'b1));
     flush();
+    pass2_streaming = 1'b1;
     timed_stream(points, rate_two);
+    pass2_streaming = 1'b0;
     push(pass_packet(1'b0));
     readout();
     $display("FIGURE pass1_points_per_cycle %0.4f", rate_one);
     $display("FIGURE pass2_points_per_cycle %0.4f", rate_two);
+    if (pass2_start_ns < 0.0 || pass2_end_ns <= pass2_start_ns) begin
+      fail("workload: no pass-two point stream was seen");
+    end
+    $display("FIGURE pass2_start_ns %0.3f", pass2_start_ns);
+    $display("FIGURE pass2_end_ns %0.3f", pass2_end_ns);
     if (model.saturated == 0 || model.occluded == 0) begin
       fail("workload: the scene gave no saturated count or no occluded point");
     end
