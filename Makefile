@@ -25,7 +25,7 @@ export BLOCK_LEFS = $(filter %.lef,$(level_views))
 export BLOCK_LIBS = $(filter %_slow.lib,$(level_views))
 
 .PHONY: synth floorplan scan_swap place scan_stitch cts groute droute eco final gds handoff views timing equiv check-layout \
-	check-layout-bad pictures ci clean
+	check-layout-bad pictures signoff ci clean
 
 # Layout stages
 # Each stage reads the previous checkpoint and writes its own, with a DEF beside it for the
@@ -163,6 +163,37 @@ pictures:
 			|| { tail -20 build/$$level/picture.log; exit 1; }; \
 		echo build/$$level/$$level.png; \
 	done
+
+# Sign-off of both levels
+# Builds every level to GDS, the ECO stage included, writes the hand-off views, signs off
+# the partition and then the top on the routed partition's views, and runs the own checks
+# that sign-off does not make. Each step prints one line, a failed step does not stop the
+# later ones, and any failure fails the target. The log of each step is in build/signoff_steps.
+SIGNOFF_JOBS ?= 14
+signoff_steps_dir = build/signoff_steps
+signoff_verdict = tail -1 $(signoff_steps_dir)/$(1).log | grep -q "^SIGNOFF PASS"
+
+signoff:
+	@mkdir -p $(signoff_steps_dir); status=0; \
+	step() { name=$$1; shift; \
+		if "$$@" > $(signoff_steps_dir)/$$name.log 2>&1; then echo "PASS $$name"; \
+		else echo "FAIL $$name ($(signoff_steps_dir)/$$name.log)"; status=1; fi; }; \
+	step layout-$(PARTITION) $(MAKE) LEVEL=$(PARTITION) gds; \
+	step handoff-$(PARTITION) $(MAKE) LEVEL=$(PARTITION) handoff; \
+	step layout-$(TOP) $(MAKE) LEVEL=$(TOP) PARTITION_VIEWS=handoff gds; \
+	step handoff-$(TOP) $(MAKE) LEVEL=$(TOP) PARTITION_VIEWS=handoff handoff; \
+	step signoff-$(PARTITION) sh -c 'signoff run signoff/$(PARTITION).toml --record -j $(SIGNOFF_JOBS) \
+		&& $(call signoff_verdict,signoff-$(PARTITION))'; \
+	step signoff-$(TOP) sh -c 'signoff run signoff/$(TOP).toml -D partition_views=handoff --record -j $(SIGNOFF_JOBS) \
+		&& $(call signoff_verdict,signoff-$(TOP))'; \
+	step scan-sim $(MAKE) scan-sim; \
+	step probes $(MAKE) probes; \
+	step flat-timing $(MAKE) flat-timing; \
+	step bist-ir-$(PARTITION) $(MAKE) LEVEL=$(PARTITION) bist-ir; \
+	step bist-ir-$(TOP) $(MAKE) LEVEL=$(TOP) bist-ir THREADS=2; \
+	step targets python3 tests/check_targets.py; \
+	step check-layout $(MAKE) LEVEL=$(PARTITION) check-layout; \
+	test $$status -eq 0 && echo "SIGN-OFF OF BOTH LEVELS PASSED" || { echo "SIGN-OFF OF BOTH LEVELS FAILED"; exit 1; }
 
 # Continuous integration
 ci:
