@@ -262,8 +262,9 @@ cycle. The head issues unless one of these holds:
 * the output queue and the results in flight could exceed the output queue's room;
 * it is a clear with the z-buffer bit, which first waits for the pipeline to empty, then
   clears the z-buffer (128 cycles) and then issues as a marker;
-* it is a pass packet that ends pass two, which waits for the pipeline to empty, releases
-  the map and then issues;
+* it is a pass packet that ends pass two, which waits for the map to be loaded and the
+  pipeline to empty, releases the map and then issues, so that every pass two uses up
+  exactly one map of each camera, even a pass two without points;
 * a hardware clear is running.
 
 Configuration packets take effect at issue, for every packet issued after them.
@@ -339,11 +340,15 @@ Test
 Full scan with synchronous resets. Each partition has 6 chains on its own scan ports,
 wired straight to ``scan_in[6k+5:6k]`` and ``scan_out[6k+5:6k]`` for ``u_cam<k>``, and
 the top has 8 on bits 31:24, so 32 chains in all, each at most 1,500 flops and within 5%
-of the others of its level. The first synthesis gave 7,799 flops in a partition (1,300 a
-chain) and 5,960 scanned flops at the top, which four chains would have held at 1,490
-each, too near the limit, so the top has eight (745 each). Flops are swapped to scan flops after the floorplan and stitched by
+of the others of its level. A partition has 7,799 flops (1,300 a chain). The top had
+5,960 scanned flops at the first synthesis, and the distribution registers added at RTL
+freeze bring it to 6,494, which four chains could not hold (1,624 each), so the top has
+eight (812 each). Flops are swapped to scan flops after the floorplan and stitched by
 placement. A chain that passes between ``npu_clk`` and ``clk`` flops gets a lockup
-latch. The TAP is not scanned.
+latch. In the top's stitched layout five of its eight chains have one each, and the
+partition's chains stay in ``clk`` and have none. The level's scan description
+(``build/LEVEL/LEVEL.scan``) gives every chain's order, clocks and latches. The TAP is
+not scanned.
 
 Clocks
 ------

@@ -1,6 +1,8 @@
 // Issue control. The FIFO head issues one packet a cycle unless it has to
 // wait for the map, for room in the output queue, for an empty pipeline (a
 // z-buffer clear or the end of pass two) or for a hardware clear to finish.
+// The end of pass two also waits for the map, so that every pass two uses up
+// exactly one map, even a pass two without points.
 // We follow every packet through the front stages and through a shadow of the
 // back end's slots, which gives both the empty test and the credit count.
 module cam_issue #(
@@ -89,7 +91,7 @@ module cam_issue #(
                    && (!takes_credit || credit_free)
                    && (!pass_two_point || map_loaded)
                    && (!zbuffer_clear || clear_state == CLEAR_FINISHED)
-                   && (!ends_pass_two || pipeline_empty);
+                   && (!ends_pass_two || (pipeline_empty && map_loaded));
 
   // Z-buffer clear sequence
   always_ff @(posedge clk) begin
