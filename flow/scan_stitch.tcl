@@ -158,20 +158,20 @@ proc scan_output_input {block name chain} {
     set net [odb::dbNet_create $block $net_name]
     $port connect $net
 
-    # Where scan_out must stay low outside test mode, an AND with test_mode drives the port.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] scan_out_buffer_$chain]
+    [$buffer findITerm Y] connect $net
     if {$::scan_out_gate_pattern eq ""} {
-        set master $::scan_out_buffer
-        set name scan_out_buffer_$chain
-    } else {
-        set master $::scan_out_gate
-        set name scan_out_gate_$chain
+        return [$buffer findITerm A]
     }
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    [$driver findITerm Y] connect $net
-    if {$::scan_out_gate_pattern ne ""} {
-        [$driver findITerm B] connect $::scan_out_gate_net
-    }
-    return [$driver findITerm A]
+
+    # Where scan_out must stay low outside test mode, an AND with test_mode drives the
+    # port's buffer. Sign-off wants a buffer at every port, and a gate alone is logic.
+    set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$buffer findITerm A] connect $gated_net
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] scan_out_gate_$chain]
+    [$gate findITerm Y] connect $gated_net
+    [$gate findITerm B] connect $::scan_out_gate_net
+    return [$gate findITerm A]
 }
 
 # Test mode net for the scan output gates
@@ -234,6 +234,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set output [scan_output_input $block $scan_out $chain]
     $output connect $previous_net
     place_beside [$output getInst] [lindex $previous_flop 0]
+    place_beside [$block findInst scan_out_buffer_$chain] [lindex $previous_flop 0]
 
     puts $description "chain $chain $scan_in $scan_out [llength $members] $lockups"
     puts $description [join $lines \n]
