@@ -25,7 +25,7 @@ export BLOCK_LEFS = $(filter %.lef,$(level_views))
 export BLOCK_LIBS = $(filter %_slow.lib,$(level_views))
 
 .PHONY: synth floorplan scan_swap place scan_stitch cts groute droute eco final gds handoff views timing equiv check-layout \
-	check-layout-bad pictures signoff ci clean
+	check-layout-bad pictures descriptions signoff ci clean
 
 # Layout stages
 # Each stage reads the previous checkpoint and writes its own, with a DEF beside it for the
@@ -182,12 +182,14 @@ signoff:
 	step handoff-$(PARTITION) $(MAKE) LEVEL=$(PARTITION) handoff; \
 	step layout-$(TOP) $(MAKE) LEVEL=$(TOP) PARTITION_VIEWS=handoff gds; \
 	step handoff-$(TOP) $(MAKE) LEVEL=$(TOP) PARTITION_VIEWS=handoff handoff; \
+	step descriptions $(MAKE) descriptions THREADS=2; \
 	step signoff-$(PARTITION) sh -c 'signoff run signoff/$(PARTITION).toml --record -j $(SIGNOFF_JOBS) \
 		&& $(call signoff_verdict,signoff-$(PARTITION))'; \
 	step signoff-$(TOP) sh -c 'signoff run signoff/$(TOP).toml -D partition_views=handoff --record -j $(SIGNOFF_JOBS) \
 		&& $(call signoff_verdict,signoff-$(TOP))'; \
 	step scan-sim $(MAKE) scan-sim; \
 	step probes $(MAKE) probes; \
+	step bist-cycles $(MAKE) bist-cycles THREADS=2; \
 	step flat-timing $(MAKE) flat-timing; \
 	step bist-ir-$(PARTITION) $(MAKE) LEVEL=$(PARTITION) bist-ir; \
 	step bist-ir-$(TOP) $(MAKE) LEVEL=$(TOP) bist-ir THREADS=2; \
@@ -233,3 +235,15 @@ include tools/probes.mk
 include tools/scan.mk
 include flow/flat_timing.mk
 include flow/bist_ir.mk
+include flow/descriptions.mk
+include tools/bist_cycles.mk
+
+# Scan and BIST descriptions and the TAP map, beside each level's views
+# They need both final netlists, so they follow the top's layout.
+descriptions: $(tap_map_json) $(foreach level,$(PARTITION) $(TOP),$(call bist_description_json,$(level)) build/$(level)/$(level).scan)
+	for level in $(PARTITION) $(TOP); do \
+		mkdir -p build/$$level/handoff; \
+		cp build/$$level/$$level.scan build/$$level/$${level}_bist.json build/$$level/handoff/; \
+	done
+	cp $(tap_map_json) build/$(TOP)/handoff/
+	ls build/$(PARTITION)/handoff build/$(TOP)/handoff

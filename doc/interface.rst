@@ -382,8 +382,11 @@ These are the places where requests meet on one address or resource, with the ou
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
-``4'b0001``. Data registers shift least significant bit first.
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and no
+boundary-scan register. It selects scan, starts BIST and reads its results, and it runs on
+``tap_tck`` (50 MHz), asynchronous to ``clk``. The instruction register and every data
+register shift bit 0 first, with ``tap_tdi`` entering at the top bit of the selected
+register. Capture-IR loads ``4'b0001``.
 
 .. list-table::
    :header-rows: 1
@@ -391,34 +394,153 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
    * - Code
      - Instruction
      - Data register
+     - Length
+     - At Update-IR
    * - ``4'b0001``
      - IDCODE
-     - 32 bits, ``32'h1A7B0001`` (version 1, part ``16'hA7B0``, manufacturer field 0, bit
-       0 set). The manufacturer field is set by the SoC at integration.
+     - Identification
+     - 32
+     - -
    * - ``4'b0010``
      - SCAN_MODE
-     - Bypass register. Update-IR sets ``test_mode``.
+     - Bypass
+     - 1
+     - Sets ``test_mode``
    * - ``4'b0011``
      - BIST_RUN
-     - Bypass register. Update-IR sets ``bist_mode`` and starts every BIST controller.
+     - Bypass
+     - 1
+     - Sets ``bist_mode``, which starts every BIST controller
    * - ``4'b0100``
      - BIST_STATUS
-     - 57 bits: bit 0 all controllers done, bits ``12k+12:12k+1`` the fail flags of
-       partition ``k``, bits 56:49 the fail flags of the histogram macros.
+     - BIST status
+     - 57
+     - -
    * - ``4'b0101``
      - BIST_SIGNATURE
-     - 160 bits: bits ``32k+31:32k`` the signature of partition ``k``, bits 159:128 the
-       histogram's.
-   * - others
+     - BIST signatures
+     - 160
+     - -
+   * - every other code, ``4'b0000`` and ``4'b1111`` included
      - BYPASS
-     - 1-bit bypass register.
+     - Bypass
+     - 1
+     - -
 
-``test_mode`` and ``bist_mode`` stay set until Test-Logic-Reset, ``tap_trst_n`` or
-``rst_n``. BIST_STATUS and BIST_SIGNATURE capture their values only once the synchronized
-done flag is 1. Before that they capture all zeros. ``tap_tdo`` is driven in Shift-IR and
-Shift-DR and is 0 otherwise.
+Data registers
+~~~~~~~~~~~~~~
 
-A BIST run through the TAP: reset the TAP, load BIST_RUN, wait at least 3,000 ``clk``
-cycles, load BIST_STATUS and shift out 57 bits, then load BIST_SIGNATURE and shift out 160
-bits. A passing run reads done = 1, every fail flag 0, four equal partition signatures and
-the expected signatures given in :doc:`specification`.
+Every data register is captured in Capture-DR and shifted out in Shift-DR. None has an
+update stage, so Update-DR changes nothing and the bits shifted in are discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Captured value
+   * - Identification
+     - 31:0
+     - ``32'h1A7B0001``: version 1 (bits 31:28), part ``16'hA7B0`` (bits 27:12),
+       manufacturer 0 (bits 11:1) and bit 0 set
+   * - Bypass
+     - 0
+     - 0
+   * - BIST status
+     - 0
+     - 1, all controllers done
+   * -
+     - ``12k+12:12k+1``
+     - ``bist_fail[11:0]`` of partition ``u_cam<k>`` (``k`` = 0 to 3)
+   * -
+     - 56:49
+     - Fail flags of the eight histogram macros 7 to 0
+   * - BIST signatures
+     - ``32k+31:32k``
+     - ``bist_signature`` of partition ``u_cam<k>``
+   * -
+     - 159:128
+     - Signature of the histogram's controller
+
+The two BIST registers capture these values only once the done flag, joined over all five
+controllers in a ``clk`` register, has passed a two-flop synchronizer into ``tap_tck``.
+Until then they capture all zeros, so a status read as zero means that BIST has not
+finished. For example, a passing run reads BIST_STATUS as ``57'h1``. The fail flags and
+macro numbering within a partition are those of the specification (section Memories).
+
+The manufacturer field of the identification register is 0. The block has no input or
+parameter that sets it.
+
+Mode register and reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` and ``bist_mode`` come from a two-bit mode register in ``tap_tck``. Update-IR
+of SCAN_MODE or BIST_RUN sets its bit, and the bit stays set when other instructions are
+loaded afterwards, so BIST_STATUS and BIST_SIGNATURE can be read while BIST_RUN holds.
+Loading SCAN_MODE after BIST_RUN sets both bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Controller
+     - Instruction
+     - Mode register
+     - ``tap_tdo``
+   * - ``tap_trst_n`` asserted
+     - Test-Logic-Reset, asynchronously
+     - IDCODE, asynchronously
+     - Cleared asynchronously
+     - 0, asynchronously
+   * - Five ``tap_tck`` cycles with ``tap_tms`` high
+     - Test-Logic-Reset
+     - IDCODE
+     - Cleared
+     - 0
+   * - ``rst_n`` asserted
+     - Kept
+     - Kept
+     - Cleared asynchronously
+     - 0, asynchronously
+
+After ``tap_trst_n`` or ``rst_n`` is released, the mode register and ``tap_tdo`` stay clear
+for two more rising edges of ``tap_tck``, because their release passes a reset
+synchronizer. The shift registers behind the instruction and data registers have no reset
+and are known after their first capture. ``tap_tdo`` changes on the falling edge of
+``tap_tck``. It is bit 0 of the instruction register in Shift-IR and bit 0 of the selected
+data register in Shift-DR, and 0 in every other state. It is always driven.
+
+BIST run
+~~~~~~~~
+
+A BIST run through the TAP goes as follows.
+
+#. Reset the TAP (five ``tap_tck`` cycles with ``tap_tms`` high) and go to Run-Test/Idle.
+#. Load BIST_RUN. ``bist_mode`` is set at the ``tap_tck`` edge that leaves Update-IR.
+#. Keep ``clk`` running at speed for at least 3,000 cycles.
+#. Load BIST_STATUS and shift out 57 bits.
+#. Load BIST_SIGNATURE and shift out 160 bits.
+#. Reset the TAP, which ends BIST, and assert ``rst_n`` before functional use.
+
+A passing run reads done = 1, every fail flag 0 and every 32-bit field of BIST_SIGNATURE
+equal to the expected signature of the specification (section BIST).
+
+``bist_mode`` reaches ``clk`` through a two-flop synchronizer. Counted in rising ``clk``
+edges from the Update-IR edge of BIST_RUN, the histogram's controller starts at edge 6 and
+each partition's at edge 7, since the partition registers its start pulse. Every
+controller is done 2,563 cycles after its start, at edge 2,569 for the histogram and 2,570
+for the partitions, and the joined done flag is set at edge 2,571. The synchronizer can
+add one cycle to each figure, depending on the phase of ``tap_tck`` to ``clk``. The done
+flag then takes two more ``tap_tck`` edges to reach the status register, which the load
+of BIST_STATUS in step 4 covers. The 3,000 cycles of step 3 leave about 400
+cycles of margin.
+
+The gate-level probe (``make bist-cycles``) measures these figures on the final netlists
+of both levels and fails when a fail flag is set, a done flag never rises or rises before
+the update, or a run exceeds the 20,000-cycle limit of the specification.
+``make tap-map`` writes this map from the RTL as ``build/arran_bpu/arran_bpu_tap.json``, and
+``make bist-description`` writes the BIST description of each level.
+
+No BSDL file is delivered. The block's pins are not chip pads, so the TAP has no
+boundary-scan register and none of the boundary-scan instructions that a BSDL file
+describes. The SoC's own boundary scan covers its pads.
