@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and
-the plan, and again later on the map-set rules. Each row is a case that failed on the
+the plan, again later on the map-set rules, and once more after RTL freeze on the changes
+made since the first review (DR-18 to DR-21). Each row is a case that failed on the
 plan as it then stood, the fix now in :doc:`specification` and :doc:`interface`, and the
 bench run or flow run that shows the fix holds. Bench runs are named by their plusargs
 (``tb/README.rst`` lists them).
@@ -147,6 +148,45 @@ bench run or flow run that shows the fix holds. Bench runs are named by their pl
        discarded. After ``npu_rst_n`` alone the top releases every camera loaded from the
        unfinished set (new partition input ``map_unload``) and the NPU resends the set.
      - ``+test=mapsets``: each reset alone part-way through a set, then pass two.
+   * - DR-18
+     - ``npu_rst_n`` alone after partitions 0 to 2 had ended a short pass two on maps of a
+       set whose fourth map was still in flight. Those cameras were free, so the resent set
+       loaded them a second time, and the next frame's pass two stalled.
+     - serious
+     - Integration rule (:doc:`interface`, "Resets"): ``npu_rst_n`` alone is not allowed
+       from the pass packet that starts a frame's pass two until that frame's fourth map
+       has been taken. In that window both resets are asserted, which starts the frame
+       again. The RTL is unchanged, so the rule stands as a limitation.
+     - ``+test=mapsets``: both resets in that window, the set resent and a whole frame
+       checked. The bench fails with "bench sequencing" on ``npu_rst_n`` alone in the
+       window (``+npu_reset_alone`` shows it).
+   * - DR-19
+     - A pass two without points ended before camera 3's map had arrived. The late map then
+       served the next frame, so camera 3 ran a frame behind, or the next pass two stalled
+       when the following set came in the order 3, 0, 1, 2.
+     - serious
+     - The pass packet that ends pass two waits for the map, as a pass-two point does, so
+       every pass two uses up exactly one map of each camera (:doc:`specification`,
+       "Partition flow control"). The model follows.
+     - ``+test=review_maps``: an empty pass two before camera 3's map, then a set in the
+       order 3, 0, 1, 2 and a whole frame. It stalls on the RTL before the fix.
+   * - DR-20
+     - The specification gave 5,960 scanned flops at the top and 745 a chain, figures from
+       before the distribution registers, and a reason for eight chains that no longer
+       held.
+     - minor
+     - The specification gives 6,494 flops, 812 a chain, the five lockup latches, and that
+       four chains could not hold them.
+     - ``tests/check_targets.py`` holds the chains of the stitched layouts to their limits.
+       It does not compare the specification's figures.
+   * - DR-21
+     - ``map_unload`` was specified only for a loaded map. During a map write it also
+       abandons the map, which a bench written from the port table would not expect.
+     - minor
+     - :doc:`interface`, "Partition ports": ``map_unload`` also abandons a map being
+       written, and beats up to the next first beat are dropped.
+     - ``make probes``: ``tests/probes/map_unload_probe.sv`` forces ``map_unload`` at beat
+       1,000 and checks that only the next map loads, with all 8,192 pixels.
 
 Changes to the plan
 -------------------
@@ -159,8 +199,9 @@ from one set. A map write that meets a pass-two read after ``map_unload`` waits 
 read (:doc:`interface`, "Ordering and shared resources").
 
 Two later changes were checked the same way. The top has eight scan chains rather than
-four, because the first synthesis put 5,960 scanned flops at the top, 1,490 a chain, so
-the top has 32 scan ports. Every chain still stays within one level and ends on a scan
+four, because the first synthesis put 5,960 scanned flops at the top, 1,490 a chain, and
+the distribution registers later brought it to 6,494 (DR-20), so the top has 32 scan
+ports. Every chain still stays within one level and ends on a scan
 port, and the scan shift simulation flushes all 32. ``HIST_BANKS`` is 4, because the
 four results of one point share a word and merge, so one update a cycle is needed
 against a capacity of two, and the ray, same-cell and four-camera streams of the

@@ -248,6 +248,12 @@ After a reset the NPU side handles the stream as follows.
   The first map of the next set is then taken normally. This keeps every camera's map of
   one frame together.
 
+``npu_rst_n`` must not be asserted alone from the pass packet that starts a frame's pass
+two until the last beat of that frame's fourth map has been taken on ``seg_*``. In that
+window a partition can already have ended pass two and released its camera's map, and
+the resent set would load that camera a second time, which stalls a later pass two.
+Assert ``rst_n`` with it instead, which starts the frame again.
+
 At power-up ``rst_n`` and ``npu_rst_n`` must both be asserted, because only ``npu_rst_n``
 clears the NPU side's set counter. When both resets overlap, in either order, the
 outcome is that of ``npu_rst_n``, with nothing discarded. The window in which
@@ -325,7 +331,8 @@ every cycle where it sees 1.
    * - ``map_unload``
      - in
      - 1
-     - One-cycle pulse that releases the loaded map (after ``npu_rst_n``).
+     - One-cycle pulse that releases the loaded map (after ``npu_rst_n``). A map that is
+       being written is abandoned too, and beats up to the next first beat are dropped.
    * - ``bist_start``
      - in
      - 1

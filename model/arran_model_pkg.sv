@@ -216,6 +216,7 @@ package arran_model_pkg;
     bit [7:0]   histogram[GRID_CELLS][CLASSES];
     map_image   loaded[CAMERAS];
     map_image   pending[CAMERAS][$];
+    int         owed[CAMERAS];
     bit         readout_ready;
     int         errors;
     string      last_error;
@@ -238,6 +239,7 @@ package arran_model_pkg;
         end
         loaded[camera] = null;
         pending[camera].delete();
+        owed[camera] = 0;
       end
       origin_x = '0;
       origin_y = '0;
@@ -246,6 +248,16 @@ package arran_model_pkg;
       clear_zbuffer();
       clear_histogram();
       readout_ready = 1'b0;
+    endfunction
+
+    // A whole map from the NPU. A camera whose pass two ended before it had a map gives its
+    // next map away unused.
+    function void map_arrived(int camera, map_image image);
+      if (owed[camera] > 0) begin
+        owed[camera]--;
+        return;
+      end
+      pending[camera].push_back(image);
     endfunction
 
     function void clear_zbuffer();
@@ -297,9 +309,7 @@ package arran_model_pkg;
         end
         TYPE_PASS: begin
           if (pass_two && !data[0]) begin
-            for (int camera = 0; camera < CAMERAS; camera++) begin
-              loaded[camera] = null;
-            end
+            end_pass_two();
           end
           pass_two = data[0];
         end
@@ -317,6 +327,20 @@ package arran_model_pkg;
         default: begin
         end
       endcase
+    endfunction
+
+    // Every pass two uses up one map of each camera, even a pass two without points
+    function void end_pass_two();
+      for (int camera = 0; camera < CAMERAS; camera++) begin
+        if (loaded[camera] == null) begin
+          if (pending[camera].size() > 0) begin
+            void'(pending[camera].pop_front());
+          end else begin
+            owed[camera]++;
+          end
+        end
+        loaded[camera] = null;
+      end
     endfunction
 
     function void point(bit [63:0] data);

@@ -288,6 +288,12 @@ module arran_tb;
   longint    packets_accepted = 0;
   int        readouts_requested = 0;
 
+  // Frames and whole sets since rst_n. Every pass two uses one map of each camera, so the
+  // frame whose pass two started last takes set number pass_twos_begun.
+  bit        stream_pass_two = 1'b0;
+  int        pass_twos_begun = 0;
+  int        sets_whole = 0;
+
   always @(posedge clk) begin
     point_taken = pt_tvalid && pt_tready === 1'b1 && rst_n;
     if (checking && !bist_active) begin
@@ -303,6 +309,12 @@ module arran_tb;
       packets_accepted++;
       if (pt_tdata[63:60] == TYPE_READOUT) begin
         readouts_requested++;
+      end
+      if (pt_tdata[63:60] == TYPE_PASS) begin
+        if (pt_tdata[0] && !stream_pass_two) begin
+          pass_twos_begun++;
+        end
+        stream_pass_two = pt_tdata[0];
       end
     end
   end
@@ -584,12 +596,15 @@ module arran_tb;
     // Only whole maps count towards a set, discarded ones included
     if (!packet_spoiled) begin
       packet_job.image.set_index = set_index;
-      model.pending[packet_camera].push_back(packet_job.image);
+      model.map_arrived(packet_camera, packet_job.image);
       maps_counted++;
     end
     seg_beat = 0;
     set_maps++;
     if (set_maps == 4) begin
+      if (!set_discard) begin
+        sets_whole++;
+      end
       set_maps = 0;
       set_started = 1'b0;
       set_discard = 1'b0;
@@ -606,6 +621,9 @@ module arran_tb;
     readouts_finished = readouts_requested;
     accepted.delete();
     model.reset();
+    stream_pass_two = 1'b0;
+    pass_twos_begun = 0;
+    sets_whole = 0;
     if (set_started) begin
       set_discard = 1'b1;
       packet_spoiled = 1'b1;
@@ -618,9 +636,6 @@ module arran_tb;
     if (set_started) begin
       for (int camera = 0; camera < CAMERAS; camera++) begin
         map_image kept[$];
-        if (model.loaded[camera] != null && model.loaded[camera].set_index == set_index) begin
-          fail("bench sequencing: npu_rst_n while pass two uses a map of the unfinished set");
-        end
         foreach (model.pending[camera][position]) begin
           if (model.pending[camera][position].set_index != set_index) begin
             kept.push_back(model.pending[camera][position]);
@@ -657,8 +672,15 @@ module arran_tb;
     rst_n = 1'b1;
   endtask
 
+  // npu_rst_n alone is not allowed from the start of a frame's pass two until the last beat
+  // of that frame's set. A partition that has ended pass two on a map of that set would load
+  // the resent map as well, and rst_n must come with it.
   task automatic npu_reset_begin();
     settle_off_edges();
+    if (pass_twos_begun > sets_whole) begin
+      fail($sformatf("bench sequencing: npu_rst_n alone after pass two of frame %0d began, %s",
+                     pass_twos_begun, "before its set was whole"));
+    end
     npu_reset_taken();
     npu_rst_n = 1'b0;
     reset_fall = $realtime;
@@ -1211,6 +1233,7 @@ module arran_tb;
   // Map sets across resets
   task automatic run_mapsets();
     bit [63:0] points[$];
+    map_job jobs[4];
     power_up();
     ring_scene();
 
@@ -1240,6 +1263,43 @@ module arran_tb;
     wait_map_beat(2, 1024, 0.7);
     core_reset();
     queue_set('{1, 0, 3, 2});
+    ring_scene();
+    frame(400);
+
+    // Partitions 0 to 2 have used and released their maps of the unfinished set, so a resent
+    // set after npu_rst_n alone would load them a second time. Both resets are the recovery.
+    // +npu_reset_alone asserts npu_rst_n alone here, which the bench must refuse.
+    step("both resets after partitions 0 to 2 end a short pass two, camera 3 half sent");
+    for (int camera = 0; camera < 3; camera++) begin
+      jobs[camera] = queue_map(camera, camera);
+    end
+    push(pass_packet(1'b0));
+    points = scene.points(400, 18 * 256);
+    push_all(points);
+    wait_maps_sent();
+    flush();
+    cycles(100);
+    push(pass_packet(1'b1));
+    for (int index = 0; index < 3; index++) begin
+      push(points[index]);
+    end
+    push(pass_packet(1'b0));
+    flush();
+    cycles(200);
+    jobs[3] = queue_map(3, 3);
+    wait_map_beat(3, 1024, 0.3);
+    if ($test$plusargs("npu_reset_alone")) begin
+      npu_reset_begin();
+    end else begin
+      both_resets_begin();
+    end
+    npu_window();
+    foreach (jobs[camera]) begin
+      queue_again(jobs[camera]);
+    end
+    hold_reset();
+    rst_n = 1'b1;
+    npu_rst_n = 1'b1;
     ring_scene();
     frame(400);
   endtask
@@ -1484,6 +1544,27 @@ module arran_tb;
     if (maps_counted != 12) begin
       fail($sformatf("bench: %0d maps counted, the cases plan 12", maps_counted));
     end
+
+    // The end of pass two waits in partition 3 for camera 3's late map and releases it, so
+    // the next set, whose first map is camera 3's, is not blocked behind it.
+    step("pass two without points before camera 3's map, then a set in order 3, 0, 1, 2");
+    npu_gap_percent = 0;
+    for (int camera = 0; camera < 3; camera++) begin
+      void'(queue_map(camera, MAP_RANDOM));
+    end
+    push(pass_packet(1'b0));
+    points = scene.points(400, 18 * 256);
+    push_all(points);
+    wait_maps_sent();
+    flush();
+    cycles(100);
+    push(pass_packet(1'b1));
+    push(pass_packet(1'b0));
+    flush();
+    cycles(200);
+    void'(queue_map(3, MAP_RANDOM));
+    queue_set('{3, 0, 1, 2});
+    frame(400);
   endtask
 
   // Constrained-random streams. Arguments are drawn one statement at a time, because the order
