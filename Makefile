@@ -25,7 +25,7 @@ export BLOCK_LEFS = $(filter %.lef,$(level_views))
 export BLOCK_LIBS = $(filter %_slow.lib,$(level_views))
 
 .PHONY: synth floorplan scan_swap place scan_stitch cts groute droute eco final gds handoff views timing equiv check-layout \
-	check-layout-bad pictures descriptions signoff ci clean
+	check-layout-bad pictures descriptions handoff-parasitics signoff ci clean
 
 # Layout stages
 # Each stage reads the previous checkpoint and writes its own, with a DEF beside it for the
@@ -112,6 +112,22 @@ $(level_dir)/handoff/$(LEVEL).lef: $(level_dir)/final.odb $(level_dir)/final.gds
 	done
 	ls $(level_dir)/handoff
 
+# Sign-off's parasitics and the mode constraints, beside a level's views
+# Sign-off extracts the routed layout with the kit's rules and its own via resistances, and
+# times the slow and the fast corner on the files copied here. They are taken only from a
+# run that read this level's final DEF.
+handoff-parasitics:
+	for level in $(PARTITION) $(TOP); do \
+		run=build/signoff/$$level; \
+		cmp -s build/$$level/final.def $$run/layout/final.def \
+			|| { echo "sign-off run $$run did not read build/$$level/final.def"; exit 1; }; \
+		cp $$run/parasitics/SS.spef build/$$level/handoff/$${level}_slow.spef; \
+		cp $$run/parasitics/FF.spef build/$$level/handoff/$${level}_fast.spef; \
+		mkdir -p build/$$level/handoff/sdc; \
+		cp constraints/$$level/*.sdc build/$$level/handoff/sdc/; \
+	done
+	ls build/$(PARTITION)/handoff build/$(TOP)/handoff
+
 # Partition views for the top, the abstract and a timing model at each corner
 views: $(level_dir)/views/$(LEVEL).lef
 $(level_dir)/views/$(LEVEL).lef: $(level_dir)/scan_stitch.odb flow/views.tcl $(stage_scripts)
@@ -187,6 +203,7 @@ signoff:
 		&& $(call signoff_verdict,signoff-$(PARTITION))'; \
 	step signoff-$(TOP) sh -c 'signoff run signoff/$(TOP).toml -D partition_views=handoff --record -j $(SIGNOFF_JOBS) \
 		&& $(call signoff_verdict,signoff-$(TOP))'; \
+	step handoff-parasitics $(MAKE) handoff-parasitics; \
 	step scan-sim $(MAKE) scan-sim; \
 	step probes $(MAKE) probes; \
 	step bist-cycles $(MAKE) bist-cycles THREADS=2; \
