@@ -174,6 +174,7 @@ pictures:
 		test -f build/$$level/$(STAGE).def || { echo "no $(STAGE) layout of $$level"; exit 1; }; \
 		lefs="$$(test $$level = $(TOP) && echo build/$(PARTITION)/$(PARTITION_VIEWS)/$(PARTITION).lef)"; \
 		QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$$lefs" DEF=build/$$level/$(STAGE).def \
+			PICTURE_ROUTING=$(if $(filter droute eco final,$(STAGE)),1,0) \
 			PNG=build/$$level/$$level.png WIDTH=$(PICTURE_WIDTH) \
 			openroad -no_init -no_splash -exit flow/picture.tcl > build/$$level/picture.log 2>&1 \
 			|| { tail -20 build/$$level/picture.log; exit 1; }; \

@@ -13,12 +13,21 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $::env(DEF)
 
-# The grid hides the placement, so only the cells, macros, pins and blockages are drawn.
+# A routed level is drawn with its signal routing and without the supply nets, whose M8
+# and M9 mesh would cover the rest. Before routing the grid hides the placement, so only
+# the cells, macros, pins and blockages are drawn, with the density map in place of cells
+# too small to draw at this size.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend options -display_option [list Layers/$layer false]
+if {$::env(PICTURE_ROUTING)} {
+    foreach layer {M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+        lappend options -display_option [list Layers/$layer false]
+    }
+    lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+} else {
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+        lappend options -display_option [list Layers/$layer false]
+    }
+    lappend options -display_option {{Heat Maps/Placement Density} true}
 }
 lappend options -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false}
-# The density map stands in for the cells, which are too small to draw at this size.
-lappend options -display_option {{Heat Maps/Placement Density} true}
 save_image -width $::env(WIDTH) {*}$options $::env(PNG)
