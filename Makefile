@@ -205,6 +205,7 @@ signoff:
 	step signoff-$(TOP) sh -c 'signoff run signoff/$(TOP).toml -D partition_views=handoff --record -j $(SIGNOFF_JOBS) \
 		&& $(call signoff_verdict,signoff-$(TOP))'; \
 	step handoff-parasitics $(MAKE) handoff-parasitics; \
+	step flat-timing-runs $(MAKE) flat-timing-runs; \
 	step scan-sim $(MAKE) scan-sim; \
 	step probes $(MAKE) probes; \
 	step bist-cycles $(MAKE) bist-cycles THREADS=2; \

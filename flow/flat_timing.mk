@@ -46,6 +46,25 @@ flat-timing: $(flat_netlists) flow/flat_timing.tcl
 	cat $(flat_dir)/summary.rpt; \
 	test $$status -eq 0 && echo "FLAT TIMING PASSED" || { echo "FLAT TIMING FAILED"; exit 1; }
 
+# Kept runs
+# A sign-off run empties its folder as it starts, and the copy of the project in which
+# sign-off plants a fault holds only a run folder's report. flat-timing-runs therefore keeps
+# each level's report and parasitics under build/flat/runs once both levels have signed off,
+# and the planted fault times against those.
+flat_runs_dir = $(flat_dir)/runs
+
+define keep_run
+	mkdir -p $(flat_runs_dir)/$(1)/parasitics
+	cp $(2)/report.json $(flat_runs_dir)/$(1)/
+	cp $(foreach corner,$(FLAT_CORNERS),$(2)/parasitics/$(corner).spef) $(flat_runs_dir)/$(1)/parasitics/
+endef
+
+.PHONY: flat-timing-runs
+flat-timing-runs:
+	rm -rf $(flat_runs_dir)
+	$(call keep_run,$(TOP),$(FLAT_TOP_RUN))
+	$(call keep_run,$(PARTITION),$(FLAT_PARTITION_RUN))
+
 # The check must turn down a clock that the layout cannot meet: the functional SDC with
 # the core clock at 600 ps.
 flat-timing-bad: $(flat_netlists) flow/flat_timing.tcl

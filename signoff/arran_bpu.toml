@@ -581,3 +581,77 @@ sources.VSS = [
     ["M9", 521.06, 367], ["M9", 521.06, 371], ["M9", 525.38, 367], ["M9", 525.38, 371],
     ["M9", 528.62, 367], ["M9", 528.62, 371], ["M9", 532.94, 367], ["M9", 532.94, 371],
 ]
+
+# Faults of the own checks
+# A copy for a fault holds no layout databases, so make takes the routed netlists as they
+# are (-o) instead of rebuilding them.
+[[fault]]
+name = "scan_swapped_inputs"
+build = "sh tests/cases/fault_swap_scan_inputs.sh arran_bpu"
+command = "make -o build/arran_cam/final.v -o build/arran_bpu/final.v scan-sim THREADS=2"
+says = "SCAN: chain arran_bpu.1 scan_out[25] at cycle"
+needs = ["build/arran_cam/scan_sim/netlist.v", "build/arran_bpu/scan_sim/netlist.v"]
+release = true
+
+[[fault]]
+name = "targets_hand_written"
+build = "cp tests/cases/targets_partition.def build/arran_cam/final.def && cp tests/cases/targets_top.def build/arran_bpu/final.def && cp tests/cases/targets_partition.scan build/arran_cam/arran_cam.scan && cp tests/cases/targets_top.scan build/arran_bpu/arran_bpu.scan"
+command = "python3 tests/check_targets.py"
+says = "TARGETS FAILED: 6 of 11"
+needs = ["build/arran_cam/final.def"]
+release = true
+
+# A sign-off run empties its folder as it starts, so flat timing reads the reports and
+# parasitics that make flat-timing-runs kept after both levels signed off.
+[[fault]]
+name = "flat_clock_600ps"
+patch = "tests/cases/fault_flat_clock_600ps.patch"
+command = "make -o build/flat/arran_bpu.v -o build/flat/arran_cam.v flat-timing THREADS=2 FLAT_MODES=func FLAT_CORNERS=SS FLAT_TOP_RUN=build/flat/runs/arran_bpu FLAT_PARTITION_RUN=build/flat/runs/arran_cam"
+says = "FLAT TIMING FAILED: func at SS: negative slack"
+needs = ["build/arran_cam/final.def", "build/flat/arran_bpu.v", "build/flat/arran_cam.v",
+         "build/flat/runs/*/parasitics/SS.spef"]
+release = true
+
+# The top's drop check also checks the partition's inputs, since the top takes the
+# partition's power from its run.
+[[fault]]
+name = "bist_ir_one_bump"
+build = "sed -i '2,$d' build/bist_ir/arran_bpu/feed_VDD.csv build/bist_ir/arran_bpu/feed_VSS.csv"
+command = "make bist-ir LEVEL=arran_bpu THREADS=2"
+says = "against the level's share of 2%, over the limit"
+needs = ["build/arran_cam/final.def", "build/arran_cam/handoff/arran_cam.spef", "build/arran_cam/final.v",
+         "build/arran_bpu/final.v", "build/arran_bpu/final/final.spef", "build/bist_ir/sim/*",
+         "build/bist_ir/arran_cam/*", "build/bist_ir/arran_bpu/*"]
+release = true
+
+[[fault]]
+name = "latency_bound"
+patch = "tests/cases/fault_latency_bound.patch"
+command = "make probes"
+says = "LATENCY FAIL: 31 cycles, limit 30"
+release = true
+
+[[fault]]
+name = "reset_clock_stopped"
+patch = "tests/cases/fault_reset_clock_stopped.patch"
+command = "make probes"
+says = "RESET X FAIL: 200 of 200 cycles with an unknown control"
+release = true
+
+[[fault]]
+name = "map_unload_held"
+patch = "tests/cases/fault_map_unload_held.patch"
+command = "make probes"
+says = "before the last beat of the second map"
+release = true
+
+# Read bit 127 of map macro 3 stuck at 1 in the simulator's copy of the partition's netlist.
+# The copy and the probe's signal list are taken as they are (-o), since both would
+# otherwise be made again from the routed netlists.
+[[fault]]
+name = "bist_stuck_read_bit"
+build = "awk -v macro='u_backend.u_gather.g_macro[3].u_sram.u_macro' -f tests/cases/bist_stuck_read_bit.awk build/bist_ir/sim/arran_cam.v > build/bist_ir/sim/stuck.v && mv build/bist_ir/sim/stuck.v build/bist_ir/sim/arran_cam.v"
+command = "make -o build/bist_ir/inputs/sim.txt -o build/probes/bist_cycles/bist_cycles_signals.svh bist-cycles THREADS=2"
+says = "BIST CYCLES FAIL: fail flags set at BIST_STATUS bits 4 16 28 40"
+needs = ["build/bist_ir/sim/*", "build/bist_ir/inputs/*", "build/probes/bist_cycles/*", "build/arran_bpu/arran_bpu_tap.json"]
+release = true

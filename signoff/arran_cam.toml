@@ -80,3 +80,41 @@ reason = "reserved packet bits, and a port kept for the mode constraints"
 registers = ["u_project.*", "u_recip.*", "u_pixel.*", "u_grid.*", "u_backend.u_bilinear.*",
              "u_backend.u_gather.*", "u_backend.u_argmax.*", "u_backend.res_class_be"]
 reason = "synthesis moves pipeline registers of the arithmetic and select units; the equivalence check proves the stitched netlist equal to the RTL"
+
+# Faults of the own checks
+# A copy for a fault holds no layout databases, so make takes the routed netlist and the
+# placed layout as they are (-o) instead of rebuilding them.
+[[fault]]
+name = "scan_swapped_inputs"
+build = "sh tests/cases/fault_swap_scan_inputs.sh arran_cam"
+command = "make -o build/arran_cam/final.v build/arran_cam/scan_sim/result.log THREADS=2"
+says = "SCAN: chain arran_cam.1 scan_out[1] at cycle"
+needs = ["build/arran_cam/scan_sim/netlist.v"]
+release = true
+
+[[fault]]
+name = "scan_missing_flop"
+build = "sed -i -f tests/cases/scan_missing_flop.sed build/arran_cam/arran_cam.scan"
+command = "make -o build/arran_cam/final.v build/arran_cam/scan_sim/result.log THREADS=2"
+says = "SCAN FILE build/arran_cam/arran_cam.scan: chain 3 lists"
+needs = ["build/arran_cam/scan_sim/netlist.v"]
+release = true
+
+[[fault]]
+name = "layout_off_plan"
+build = "cp tests/cases/bad_layout.def build/arran_cam/scan_stitch.def && cp tests/cases/bad_layout.scan build/arran_cam/arran_cam.scan"
+command = "make -o build/arran_cam/scan_stitch.odb LEVEL=arran_cam check-layout"
+says = "LAYOUT CHECK FAILED: 6"
+needs = ["build/arran_cam/scan_stitch.def"]
+release = true
+
+# The partition takes its BIST activity from the simulation of the top, so the drop check
+# reads the top's netlist as well.
+[[fault]]
+name = "bist_ir_one_strap"
+build = "awk -f tests/cases/fault_one_supply_strap.awk build/arran_cam/final.def > build/arran_cam/final.def.cut && mv build/arran_cam/final.def.cut build/arran_cam/final.def"
+command = "make bist-ir LEVEL=arran_cam THREADS=2"
+says = "against the level's share of 0.4%, over the limit"
+needs = ["build/arran_cam/final.v", "build/arran_cam/handoff/arran_cam.spef", "build/arran_bpu/final.v",
+         "build/bist_ir/sim/*", "build/bist_ir/arran_cam/*"]
+release = true
