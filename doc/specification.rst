@@ -545,4 +545,6 @@ The RTL is frozen at commit 00e3033, which added the top-level distribution regi
 levels were taken to GDS and signed off on it (``runs/005-rail-ends.rst``, cam-8 and
 bpu-3). From here on
 an RTL change needs a reason from a report, a review or a failing test, and the reason is
-recorded in ``runs/`` with the change.
+recorded in ``runs/`` with the change. One change has been made since, at commit 1f4fdc0:
+the pass packet that ends pass two waits for the camera's map (DR-19 in
+:doc:`design_review`, ``runs/007-outline.rst``).
