@@ -159,3 +159,63 @@ report lines.
      - 0
      - 0
      - 5,323
+   * - :doc:`007-outline` cam-10
+     - arran_cam
+     - d360bbe
+     - partial sign-off (slack, electrical, power, ir, clocks, goals)
+     - +33.3
+     - 0
+     - +7.8 (FF)
+     - 1 (global route)
+     - 0
+     - 6,429
+   * - :doc:`007-outline` bpu-5
+     - arran_bpu
+     - d360bbe
+     - partial sign-off, electrical failed (scan_out[28] port buffer)
+     - +111.2
+     - 0
+     - +9.1 (FF)
+     - 3 (global route)
+     - 0
+     - 5,318
+   * - :doc:`007-outline` cam-11
+     - arran_cam
+     - 7eafb38
+     - partial sign-off (slack, electrical, power, ir, clocks)
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418
+   * - :doc:`007-outline` bpu-6
+     - arran_bpu
+     - 7eafb38
+     - partial sign-off (slack, electrical, clocks)
+     - +30.8
+     - 0
+     - +8.0 (FF)
+     - 1 (global route)
+     - 0
+     - not measured
+   * - :doc:`007-outline` cam-12
+     - arran_cam
+     - eddd644
+     - make signoff in a fresh clone, sign-off
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418
+   * - :doc:`007-outline` bpu-7
+     - arran_bpu
+     - eddd644
+     - make signoff in a fresh clone, sign-off
+     - +30.8
+     - 0
+     - +8.0 (FF)
+     - 1 (global route)
+     - 0
+     - 5,355

@@ -11,40 +11,44 @@ memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed top level](runs/arran_bpu.png)
 
-Both levels are **signed off**: `signoff run` gives SIGNOFF PASS on the camera partition
-(cam-8) and on the top with the routed partition's views (bpu-3), on the layouts of commit
-bffdf36 and the RTL frozen at commit 00e3033. A build from an empty folder at commit 9bd5bd1
-gives the same layouts, and `signoff run --release` passes on both levels (cam-9, bpu-4;
-`runs/006-release.rst`). Nothing stands in `signoff/pending`. The
-targets that the command does not measure are checked by the project's own scripts, which
-the table names.
+Both levels are **signed off** at the outline of the specification's 54% partition
+utilization: `make signoff` in a fresh clone of commit eddd644 with an empty build folder
+gave SIGNOFF PASS on the camera partition (cam-12) and the top with the routed partition's
+views (bpu-7), both die-area goals met, and every own check passed (`runs/007-outline.rst`).
+Release 1.0 is not yet made: `signoff run --release`, which also plants the own checks'
+release faults, has not been run on these layouts. Known limitations: DR-18 stands as an
+integration rule rather than an RTL fix, and power and drop figures are estimates.
 
 ## Targets and measured results
 
-Measured at the commits and runs named; the records are in `runs/`. Figures that rest on
-the SRAMs' typical-only timing views and on the specification's SRAM power are
-estimates. The RTL is frozen at commit 00e3033.
+Measured at the commits and runs named; the records are in `runs/`. cam-12 and bpu-7 are
+the layouts that `make signoff` built and signed off in a fresh clone of commit eddd644 with
+an empty build folder (`runs/007-outline.rst`). Figures that rest on the SRAMs' typical-only
+timing views and on the specification's SRAM power are estimates. The RTL was frozen at
+commit 00e3033 and changed once since, for a review finding (commit 1f4fdc0).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 0.943 ns | partition +31.0 ps; top +83.5 ps | cam-8, bpu-3 (005, bffdf36) |
-| Placed setup at SS (func, bist, shift, capture) | within 47 ps of the period | partition +35.3, +35.3, +3,707.7, +3,707.7 ps; top -3.6, -3.6, +359.7, +359.7 ps | 002, 5e7c26c |
-| Hold at FF, every mode | 0 ps | partition +4.7 ps; top +9.9 ps | cam-8, bpu-3 |
-| Flat timing across the hierarchy, every mode at SS and FF | met | +30.8 ps setup (SS, func and bist), +4.7 ps hold (FF, the partition's own scan path); worst boundary path +133.4 ps setup, +42.8 ps hold | `make flat-timing` on bpu-3 and cam-8 (005) |
-| Throughput, pass one and pass two | at least 0.99 points a cycle | 1.0000 and 1.0000 | bench `+test=workload` in cam-8 and bpu-3 |
-| Latency, point to histogram write | at most 40 cycles | 31 cycles | `make probes`, 00e3033 (005) |
-| Cells, partition and top (planned) | 28,000 and 17,000 | 35,828 and 25,113 at the first synthesis (`HIST_BANKS` = 4); partition 35,816 and top 26,195 at 00e3033 | 001, `make synth`; cam-8, bpu-3 |
-| SLVT share | at most 25% of cells | partition 10.2%, top 8.3% | `tests/check_targets.py`, 005 |
-| Partition utilization, routed | 54% | 53.0% | `tests/check_targets.py`, 005 |
-| Plain top channels | at most 12 um | 11.66 um | `tests/check_targets.py`, 005 |
-| Scan chains | at most 32, 1,500 flops, 5% | 32 chains; partition 1,299 to 1,300, top 811 to 812 | `tests/check_targets.py`, 005 |
-| Scan shift simulation, final netlists | every chain passes | 32 of 32 | `make scan-sim`, 005 |
-| BIST on every macro, gate level | within 20,000 cycles | passes on both levels' final netlists from four start states: done with all 56 fail flags clear at the bench's first status capture, 4,033 cycles after BIST_RUN (an upper bound, since the status is read over the TAP) | sign-off gatesim, cam-8 and bpu-3 (005) |
-| Static IR drop, functional workload | partition 0.4%, top 2.0% (3% in all at 1.25 times) | partition 0.272%; top 0.509% (estimates) | cam-8, bpu-3 |
-| Static IR drop, BIST workload | as above | partition 0.263%; top 0.496% (own analysis, estimates) | `make bist-ir`, 005 |
-| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 005 |
-| DRC and LVS | clean | clean at both levels | cam-8, bpu-3 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at both levels: partition 27 checks (cam-8, `runs/signoff-arran_cam.txt`), top 29 checks (bpu-3, `runs/signoff-arran_bpu.txt`); release bars pass on both levels rebuilt from an empty folder (cam-9, bpu-4) | 005; 006, 9bd5bd1 |
+| Core clock, setup at SS, every mode | 0.943 ns | partition +24.2 ps; top +30.8 ps | cam-12, bpu-7 (007, eddd644) |
+| Hold at FF, every mode | 0 ps | partition +8.0 ps; top +8.0 ps | cam-12, bpu-7 |
+| Flat timing across the hierarchy, every mode at SS and FF | met | +24.1 ps setup (SS, func and bist), +7.9 ps hold (FF); worst boundary path +110.5 ps hold, +130.3 ps setup | `make flat-timing` on cam-12 and bpu-7 (007) |
+| Throughput, pass one and pass two | at least 0.99 points a cycle | 1.0000 and 1.0000 | bench `+test=workload`, cam-12 and bpu-7 |
+| Latency, point to histogram write | at most 40 cycles | 31 cycles | `make probes` (007) |
+| Cells, partition and top (planned) | 28,000 and 17,000 | 35,828 and 25,113 at the first synthesis (`HIST_BANKS` = 4); partition 35,893 and top 26,195 at eddd644 | 001, `make synth`; cam-12, bpu-7 |
+| Partition die | at most 36,000 um2 | 274.32 x 130.68 um, 35,848 um2 | cam-12 (007) |
+| Top die | at most 214,500 um2 | 564.624 x 376.92 um, 212,818 um2 | bpu-7 (007) |
+| Partition utilization, routed | 54%, within 0.5 points | 54.1% | `tests/check_targets.py`, 007 |
+| SLVT share | at most 25% of cells | partition 8.0%, top 9.1% | `tests/check_targets.py`, 007 |
+| Plain top channels | at most 12 um | 11.66 um | `tests/check_targets.py`, 007 |
+| Scan chains | at most 32, 1,500 flops, 5% | 32 chains; partition 1,299 to 1,300, top 811 to 812 | `tests/check_targets.py`, 007 |
+| Scan shift simulation, final netlists | every chain passes | 32 of 32 | `make scan-sim`, 007 |
+| BIST on every macro, gate level | within 20,000 cycles | all 56 fail flags clear; done 2,570 clk cycles after the update of BIST_RUN in the partitions and 2,569 at the top | `make bist-cycles`, 007; sign-off gatesim on both final netlists from four start states |
+| Static IR drop at pass-two power | partition 0.4%, top 2.0% (3% in all at 1.25 times) | partition 0.272%; top 0.560% (estimates) | cam-12, bpu-7 |
+| Static IR drop, BIST workload | as above | partition 0.264%; top 0.517% (own analysis, estimates) | `make bist-ir`, 007 |
+| Power over pass two of the workload | none | partition 96.3 mW; whole block 442.5 mW (estimates) | cam-12, bpu-7 |
+| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 007 |
+| DRC and LVS | clean | clean at both levels | cam-12, bpu-7 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at both levels from `make signoff` in a fresh clone: partition 27 checks (cam-12), top 28 checks with `levels` and both die-area goals (bpu-7); `runs/signoff-arran_*.txt` | 007, eddd644 |
 
 ## Documents
 
@@ -65,6 +69,11 @@ tools (named in `tools/README.rst`), OpenROAD, Verilator, KLayout, the ASAP7 pla
 OpenROAD-flow-scripts under `$FLOW_HOME`, and the sign-off command `signoff`, which is
 the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
+`make signoff` rebuilds both levels from a clean checkout and judges them: layout to GDS
+with the ECO stage, hand-off views, sign-off of the partition and then of the top, and the
+own checks. It prints one PASS or FAIL line a step and fails on any failure. It takes
+about three hours on 15 cores, most of it the top's sign-off.
+
 The test command, which CI runs through `.ci/run`, is
 
     make ci
@@ -81,7 +90,10 @@ early sign-off run on both levels and the layout check. Other targets:
 | `make views LEVEL=arran_cam` | The partition's abstract and timing views for the top |
 | `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | The back-end stages of a level, each from the previous checkpoint |
 | `make handoff LEVEL=arran_cam` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a routed level |
-| `make probes` | The latency probe and the four-state reset check |
+| `make descriptions` | Scan and BIST descriptions of both levels and the TAP map, beside their views |
+| `make handoff-parasitics` | Sign-off's slow and fast SPEF and the mode constraints, beside each level's views |
+| `make probes` | The latency probe, the four-state reset check and the map-unload probe |
+| `make bist-cycles` | Gate-level BIST through the TAP on both final netlists, with the exact run length |
 | `make scan-sim` | The scan shift simulation through every chain of both final netlists |
 | `make flat-timing` | Timing of the routed top with the partitions flat, every mode at SS and FF |
 | `make bist-ir LEVEL=arran_cam`, then `LEVEL=arran_bpu` | Static IR drop of a routed level during BIST on every macro, against its share of the limit (`tests/bist_ir/README.rst`); `make bist-ir-bad` must catch damaged inputs |
@@ -101,5 +113,8 @@ reads the routed partition's views with `-D partition_views=handoff`, after
 `make handoff LEVEL=arran_cam`; CI reads the early views from the partition's placement.
 A partition's run reads the top's bench, so it must be repeated after any change to the
 top's RTL before the top's `levels` check passes. Open items would stand in
-`signoff/pending`; none is open. The own checks that the command does not make are the probes, the scan shift
-simulation, flat timing, the BIST-workload drop analysis and `tests/check_targets.py`.
+`signoff/pending`; none is open. The own checks that the command does not make are the
+probes, the BIST run-length probe, the scan shift simulation, flat timing, the
+BIST-workload drop analysis, the layout check and `tests/check_targets.py`. Each one's bad
+input is planted as a release fault in `signoff/*.toml`, so that `signoff run --release`
+shows each check failing for its reason.
