@@ -365,4 +365,10 @@ needs only the top's, since the partition's GDS is merged into the top's.
      - ``flow/tap_map.py``
 
 The timing models, the power and the drop figures rest on the SRAMs' typical-only views
-and the specification's SRAM power, and are estimates.
+and the specification's SRAM power, and are estimates. The timing models of all three
+corners are written on the flow's one extraction (``LEVEL.spef``, the kit's extraction rules
+at their own resistance and capacitance), not on the slow corner's maximum or the fast
+corner's minimum wires, so a model's clock-to-output differs by a few picoseconds from the
+wires that sign-off times. Flat timing across the hierarchy (``make flat-timing``), which
+reads sign-off's own slow and fast parasitics of both levels, is therefore the figure for
+paths that cross a partition's edge.
