@@ -219,3 +219,43 @@ report lines.
      - 1 (global route)
      - 0
      - 5,355
+   * - :doc:`008-release` cam-13
+     - arran_cam
+     - a1b4b20
+     - make signoff in a fresh clone, sign-off
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418
+   * - :doc:`008-release` bpu-8
+     - arran_bpu
+     - a1b4b20
+     - make signoff in a fresh clone, sign-off
+     - +30.8
+     - 0
+     - +8.0 (FF)
+     - 1 (global route)
+     - 0
+     - 5,355
+   * - :doc:`008-release` cam-14
+     - arran_cam
+     - a1b4b20
+     - release sign-off on the layout of cam-13
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418
+   * - :doc:`008-release` bpu-9
+     - arran_bpu
+     - a1b4b20
+     - release sign-off on the layout of bpu-8
+     - +30.8
+     - 0
+     - +8.0 (FF)
+     - 1 (global route)
+     - 0
+     - 5,355

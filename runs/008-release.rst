@@ -1,0 +1,92 @@
+Release 1.0: make signoff and the release runs in a fresh clone
+================================================================
+
+Release 1.0 is commit a1b4b20. This run rebuilds it from a fresh clone with an empty build
+folder, as chip integration would, and applies the release bars, which also plant each own
+check's bad input (the ``[[fault]]`` entries with ``release = true``).
+
+make signoff
+------------
+
+``make signoff`` in a fresh clone of a1b4b20 passed every step in 103 minutes on 15 cores
+(``SIGN-OFF OF BOTH LEVELS PASSED``). The layouts equal those of run 007: the figures below
+are the same to the last digit, and a second clone built alongside gave byte-identical
+final DEF, netlists and fast Liberty of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (SS)
+     - Hold (FF)
+     - Power over pass two
+     - Static drop
+   * - arran_cam (cam-13)
+     - SIGNOFF PASS, 27 checks, goal 35,848 um2
+     - +24.2 ps
+     - +8.0 ps
+     - 96.3 mW
+     - 0.272%
+   * - arran_bpu (bpu-8)
+     - SIGNOFF PASS, 28 checks, ``levels`` and 3 goals, die 212,818 um2
+     - +30.8 ps
+     - +8.0 ps
+     - 442.5 mW
+     - 0.560%
+
+Own checks, in the same run: scan shift 32 of 32 chains, latency 31 cycles, reset X and
+map-unload probes pass, BIST done 2,570 (partitions) and 2,569 (top) ``clk`` cycles after
+the update of BIST_RUN with every fail flag clear, flat timing +24.1 ps setup at SS and
++7.9 ps hold at FF (boundary paths +46.1 ps hold and +130.3 ps setup), BIST-workload drop
+0.264% and 0.517%, utilization 54.1%, SLVT 8.0% and 9.1%, and the layout check. The
+hand-off views and the descriptions are in ``build/LEVEL/handoff``; ``make handoff`` at both
+levels afterwards found them up to date.
+
+Release runs
+------------
+
+The clone was then moved beside the working copy, so that the ``lock`` check had the locked
+limits to compare (``signoff lock``: LOCK PASS), and ``signoff run --release`` ran on both
+levels side by side, the top on 8 cores and the partition on 4, each with its own
+``--out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time
+   * - arran_cam (cam-14)
+     - SIGNOFF PASS, 30 checks: ``lock`` 2 of 2, ``faults`` 4 of 4, ``record`` 18 of 18
+       (every figure as in ``runs/signoff.csv``), and the 27 of the make signoff run
+     - 48 minutes
+   * - arran_bpu (bpu-9), ``-D partition_views=handoff``
+     - SIGNOFF PASS, 31 checks: ``lock`` 2 of 2, ``levels``, 3 goals, ``faults`` 8 of 8,
+       ``record`` 19 of 19
+     - 79 minutes
+
+The verdict lines (``runs/release-arran_cam.txt`` and ``runs/release-arran_bpu.txt`` hold
+every check line)::
+
+    SIGNOFF PASS arran_cam: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS arran_bpu: 31 passed; not applicable: frozen, antenna, rebuilt
+
+``antenna`` is not applicable, since the kit has no antenna rules, and ``frozen`` and
+``rebuilt`` because the configurations freeze nothing and commit no view. The figures equal
+those of the make signoff run above.
+
+Release faults
+--------------
+
+Before the release runs, every release fault was planted through ``signoff run --only
+faults`` in a third clone of the same commit, built with the same steps, with the
+``release`` keys taken out of its copy of the configurations (a release run can't be
+limited to one check): 4 of 4 caught at the partition and 8 of 8 at the top, each failing
+for the reason that its ``says`` names. The flat-timing fault, for example, ended with::
+
+    FLAT TIMING FAILED: func at SS: negative slack
+    func     SS  setup wns   -318.9 tns -2672875.8   hold wns     23.3 tns        0.0
+
+Not run here: the design was not judged at other ``--seed`` draws of the mutants or of the
+DRC deck's windows (79 of 392 windows at the partition and 434 of 2,166 at the top).

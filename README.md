@@ -11,44 +11,77 @@ memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed top level](runs/arran_bpu.png)
 
-Both levels are **signed off** at the outline of the specification's 54% partition
-utilization: `make signoff` in a fresh clone of commit eddd644 with an empty build folder
-gave SIGNOFF PASS on the camera partition (cam-12) and the top with the routed partition's
-views (bpu-7), both die-area goals met, and every own check passed (`runs/007-outline.rst`).
-Release 1.0 is not yet made: `signoff run --release`, which also plants the own checks'
-release faults, has not been run on these layouts. Known limitations: DR-18 stands as an
-integration rule rather than an RTL fix, and power and drop figures are estimates.
+Both levels are **signed off**, and **release 1.0 is commit a1b4b20**. In a fresh clone of
+that commit with an empty build folder, `make signoff` gave SIGNOFF PASS on the camera
+partition (cam-13) and on the top with the routed partition's views (bpu-8), with both
+die-area goals met and every own check passed. `signoff run --release` then passed on both
+levels (cam-14, bpu-9), with the locked limits compared and every own check's planted bad
+input caught (`runs/008-release.rst`). Known limitations: DR-18 stands as an integration
+rule rather than an RTL fix, and power and drop figures are estimates (see "Release 1.0"
+below).
 
 ## Targets and measured results
 
-Measured at the commits and runs named; the records are in `runs/`. cam-12 and bpu-7 are
-the layouts that `make signoff` built and signed off in a fresh clone of commit eddd644 with
-an empty build folder (`runs/007-outline.rst`). Figures that rest on the SRAMs' typical-only
+Measured at the commits and runs named; the records are in `runs/`. cam-13 and bpu-8 are
+the layouts that `make signoff` built and signed off in a fresh clone of release 1.0
+(commit a1b4b20) with an empty build folder (`runs/008-release.rst`). They equal cam-12 and
+bpu-7 of run 007, built the same way from commit eddd644. Figures that rest on the SRAMs' typical-only
 timing views and on the specification's SRAM power are estimates. The RTL was frozen at
 commit 00e3033 and changed once since, for a review finding (commit 1f4fdc0).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 0.943 ns | partition +24.2 ps; top +30.8 ps | cam-12, bpu-7 (007, eddd644) |
-| Hold at FF, every mode | 0 ps | partition +8.0 ps; top +8.0 ps | cam-12, bpu-7 |
-| Flat timing across the hierarchy, every mode at SS and FF | met | +24.1 ps setup (SS, func and bist), +7.9 ps hold (FF); worst boundary path +110.5 ps hold, +130.3 ps setup | `make flat-timing` on cam-12 and bpu-7 (007) |
-| Throughput, pass one and pass two | at least 0.99 points a cycle | 1.0000 and 1.0000 | bench `+test=workload`, cam-12 and bpu-7 |
-| Latency, point to histogram write | at most 40 cycles | 31 cycles | `make probes` (007) |
-| Cells, partition and top (planned) | 28,000 and 17,000 | 35,828 and 25,113 at the first synthesis (`HIST_BANKS` = 4); partition 35,893 and top 26,195 at eddd644 | 001, `make synth`; cam-12, bpu-7 |
-| Partition die | at most 36,000 um2 | 274.32 x 130.68 um, 35,848 um2 | cam-12 (007) |
-| Top die | at most 214,500 um2 | 564.624 x 376.92 um, 212,818 um2 | bpu-7 (007) |
-| Partition utilization, routed | 54%, within 0.5 points | 54.1% | `tests/check_targets.py`, 007 |
-| SLVT share | at most 25% of cells | partition 8.0%, top 9.1% | `tests/check_targets.py`, 007 |
-| Plain top channels | at most 12 um | 11.66 um | `tests/check_targets.py`, 007 |
-| Scan chains | at most 32, 1,500 flops, 5% | 32 chains; partition 1,299 to 1,300, top 811 to 812 | `tests/check_targets.py`, 007 |
-| Scan shift simulation, final netlists | every chain passes | 32 of 32 | `make scan-sim`, 007 |
-| BIST on every macro, gate level | within 20,000 cycles | all 56 fail flags clear; done 2,570 clk cycles after the update of BIST_RUN in the partitions and 2,569 at the top | `make bist-cycles`, 007; sign-off gatesim on both final netlists from four start states |
-| Static IR drop at pass-two power | partition 0.4%, top 2.0% (3% in all at 1.25 times) | partition 0.272%; top 0.560% (estimates) | cam-12, bpu-7 |
-| Static IR drop, BIST workload | as above | partition 0.264%; top 0.517% (own analysis, estimates) | `make bist-ir`, 007 |
-| Power over pass two of the workload | none | partition 96.3 mW; whole block 442.5 mW (estimates) | cam-12, bpu-7 |
-| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 007 |
-| DRC and LVS | clean | clean at both levels | cam-12, bpu-7 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at both levels from `make signoff` in a fresh clone: partition 27 checks (cam-12), top 28 checks with `levels` and both die-area goals (bpu-7); `runs/signoff-arran_*.txt` | 007, eddd644 |
+| Core clock, setup at SS, every mode | 0.943 ns | partition +24.2 ps; top +30.8 ps | cam-13, bpu-8 (008, a1b4b20) |
+| Hold at FF, every mode | 0 ps | partition +8.0 ps; top +8.0 ps | cam-13, bpu-8 |
+| Flat timing across the hierarchy, every mode at SS and FF | met | +24.1 ps setup (SS, func and bist), +7.9 ps hold (FF); worst path across a partition's edge +130.3 ps setup (SS), +46.1 ps hold (FF) | `make flat-timing` on cam-13 and bpu-8 (008, a1b4b20) |
+| Throughput, pass one and pass two | at least 0.99 points a cycle | 1.0000 and 1.0000 | bench `+test=workload`, cam-13 and bpu-8 |
+| Latency, point to histogram write | at most 40 cycles | 31 cycles | `make probes` (008) |
+| Cells, partition and top (planned) | 28,000 and 17,000 | 35,828 and 25,113 at the first synthesis (`HIST_BANKS` = 4); partition 35,893 and top 26,195 at a1b4b20 | 001, `make synth`; cam-13, bpu-8 |
+| Partition die | at most 36,000 um2 | 274.32 x 130.68 um, 35,848 um2 | cam-13 (008) |
+| Top die | at most 214,500 um2 | 564.624 x 376.92 um, 212,818 um2 | bpu-8 (008) |
+| Partition utilization, routed | 54%, within 0.5 points | 54.1% | `tests/check_targets.py`, 008 |
+| SLVT share | at most 25% of cells | partition 8.0%, top 9.1% | `tests/check_targets.py`, 008 |
+| Plain top channels | at most 12 um | 11.66 um | `tests/check_targets.py`, 008 |
+| Scan chains | at most 32, 1,500 flops, 5% | 32 chains; partition 1,299 to 1,300, top 811 to 812 | `tests/check_targets.py`, 008 |
+| Scan shift simulation, final netlists | every chain passes | 32 of 32 | `make scan-sim`, 008 |
+| BIST on every macro, gate level | within 20,000 cycles | all 56 fail flags clear; done 2,570 clk cycles after the update of BIST_RUN in the partitions and 2,569 at the top | `make bist-cycles`, 008; sign-off gatesim on both final netlists from four start states |
+| Static IR drop at pass-two power | partition 0.4%, top 2.0% (3% in all at 1.25 times) | partition 0.272%; top 0.560% (estimates) | cam-13, bpu-8 |
+| Static IR drop, BIST workload | as above | partition 0.264%; top 0.517% (own analysis, estimates) | `make bist-ir`, 008 |
+| Power over pass two of the workload | none | partition 96.3 mW; whole block 442.5 mW (estimates) | cam-13, bpu-8 |
+| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 008 |
+| DRC and LVS | clean | clean at both levels | cam-13, bpu-8 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at both levels from `make signoff` in a fresh clone: partition 27 checks (cam-13), top 28 checks with `levels` and both die-area goals (bpu-8); `runs/signoff-arran_*.txt` | 008, a1b4b20 |
+| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** at both levels: partition 30 checks with `lock`, `faults` (4 of 4) and `record` (cam-14), top 31 checks with `lock`, `levels`, three goals, `faults` (8 of 8) and `record` (bpu-9); `runs/release-arran_*.txt` | 008, a1b4b20 |
+
+## Release 1.0
+
+Release 1.0 is commit a1b4b20. It rebuilds from its own checkout with the installed tools:
+`make signoff`, then `make handoff` at both levels (up to date after `make signoff`), then
+`signoff run signoff/arran_cam.toml --release` and
+`signoff run signoff/arran_bpu.toml -D partition_views=handoff --release`. Each level's
+hand-off set (GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF, constraints of each
+mode, the scan and BIST descriptions and the TAP map) is written to `build/LEVEL/handoff`
+and listed in `doc/integration.rst`, "Hand-off views".
+
+Closed: every target in the table above, sign-off and the release bars at both levels, the
+hand-off views and descriptions, and the gate-level scan shift and BIST simulations on both
+final netlists with the exact BIST run length.
+
+Open, and limitations that the release carries:
+
+- DR-18 (`doc/design_review.rst`) stands as an integration rule that the bench enforces,
+  not as an RTL fix.
+- Power, static drop and the timing of paths that touch an SRAM rest on the SRAMs'
+  typical-only views and the specification's SRAM power, so they are estimates. The bump
+  feed points assume a 16 um pad, which no document fixes.
+- The partition's timing models are written on the flow's own extraction at every corner.
+  Flat timing on sign-off's slow and fast parasitics is the figure for paths across a
+  partition's edge (`doc/integration.rst`, "Hand-off views").
+- The exact BIST run length comes from one zero-delay simulation, with BIST_RUN updated at
+  one phase of `clk`. The synchronizer can add a cycle in silicon, which the 3,000-cycle
+  wait of the test procedure covers.
+- Sign-off judges a sample: 30 and 20 mutants of one draw, and 79 of 392 DRC windows at the
+  partition and 434 of 2,166 at the top. Other draws (`--seed`) were not run.
 
 ## Documents
 
@@ -72,7 +105,7 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 `make signoff` rebuilds both levels from a clean checkout and judges them: layout to GDS
 with the ECO stage, hand-off views, sign-off of the partition and then of the top, and the
 own checks. It prints one PASS or FAIL line a step and fails on any failure. It takes
-about three hours on 15 cores, most of it the top's sign-off.
+about 105 minutes on 15 cores, most of it the top's sign-off (run 008).
 
 The test command, which CI runs through `.ci/run`, is
 
