@@ -408,9 +408,31 @@ package arran_model_pkg;
     return (value << shift) | (value >> (32 - shift));
   endfunction
 
-  // March C- on fault-free macros: SRAMs are macros 0 to srams-1 (256 x 128), register files
-  // follow them (128 x 64). Returns the signature and counts reads that miss.
-  function automatic bit [31:0] march_signature(int srams, int regfiles, output int mismatches);
+  // A read-data bit of one macro that always reads as one value. Macros are numbered as their
+  // fail flags.
+  typedef struct {
+    int macro;
+    int position;
+    bit value;
+  } stuck_bit_t;
+
+  typedef stuck_bit_t stuck_list_t[$];
+
+  function automatic bit [127:0] read_back(bit [127:0] word, int macro, stuck_list_t stuck);
+    foreach (stuck[index]) begin
+      if (stuck[index].macro == macro) begin
+        word[stuck[index].position] = stuck[index].value;
+      end
+    end
+    return word;
+  endfunction
+
+  // March C- with the given stuck read bits: SRAMs are macros 0 to srams-1 (256 x 128),
+  // register files follow them (128 x 64). Returns the signature, counts reads that miss and
+  // sets the fail flag of each macro that missed.
+  function automatic bit [31:0] march_with_faults(int srams, int regfiles, stuck_list_t stuck,
+                                                  output int mismatches,
+                                                  output bit [15:0] failing);
     bit [127:0] sram_word[8][256];
     bit [63:0] regfile_word[4][128];
     bit [31:0] signature;
@@ -418,6 +440,7 @@ package arran_model_pkg;
     bit [31:0] fold;
     bit [127:0] sram_expected;
     bit [63:0] regfile_expected;
+    bit [127:0] word;
     int address;
     bit descending;
     // Each element: direction, then up to two operations coded as 0 = w0, 1 = w1, 2 = r0, 3 = r1
@@ -428,6 +451,7 @@ package arran_model_pkg;
     element_first = '{0, 2, 3, 2, 3, 2};
     element_second = '{-1, 1, 0, 1, 0, -1};
     mismatches = 0;
+    failing = '0;
     signature = 32'hFFFF_FFFF;
 
     for (int element = 0; element < 6; element++) begin
@@ -456,19 +480,22 @@ package arran_model_pkg;
           regfile_expected = {64{operation[0]}};
           compacted = '0;
           for (int macro = 0; macro < srams; macro++) begin
-            if (sram_word[macro][address] != sram_expected) begin
+            word = read_back(sram_word[macro][address], macro, stuck);
+            if (word != sram_expected) begin
               mismatches++;
+              failing[macro] = 1'b1;
             end
-            fold = sram_word[macro][address][31:0] ^ sram_word[macro][address][63:32] ^
-                   sram_word[macro][address][95:64] ^ sram_word[macro][address][127:96];
+            fold = word[31:0] ^ word[63:32] ^ word[95:64] ^ word[127:96];
             compacted ^= rotate_left(fold, 3 * macro);
           end
           if (address < 128) begin
             for (int macro = 0; macro < regfiles; macro++) begin
-              if (regfile_word[macro][address] != regfile_expected) begin
+              word = read_back({64'h0, regfile_word[macro][address]}, srams + macro, stuck);
+              if (word[63:0] != regfile_expected) begin
                 mismatches++;
+                failing[srams+macro] = 1'b1;
               end
-              fold = regfile_word[macro][address][31:0] ^ regfile_word[macro][address][63:32];
+              fold = word[31:0] ^ word[63:32];
               compacted ^= rotate_left(fold, 3 * (srams + macro));
             end
           end
@@ -477,6 +504,13 @@ package arran_model_pkg;
       end
     end
     return signature;
+  endfunction
+
+  // March C- on fault-free macros
+  function automatic bit [31:0] march_signature(int srams, int regfiles, output int mismatches);
+    stuck_list_t none;
+    bit [15:0] failing;
+    return march_with_faults(srams, regfiles, none, mismatches, failing);
   endfunction
 
   function automatic bit [31:0] partition_signature(output int mismatches);
