@@ -1029,7 +1029,9 @@ module arran_tb;
     end
   endtask
 
-  task automatic bist_to_pass(string label);
+  // Runs BIST from BIST_RUN and compares done, the fail flags and the signatures
+  task automatic bist_to_result(string label, bit [56:0] expected_status,
+                                bit [159:0] expected_signature);
     bit [191:0] status;
     bit [191:0] signature;
     longint started;
@@ -1056,22 +1058,27 @@ module arran_tb;
     if (status[0] !== 1'b1) begin
       fail($sformatf("%s: BIST not done %0d clk cycles after BIST_RUN", label, BIST_LIMIT));
     end
-    if (status[56:1] !== '0) begin
-      fail($sformatf("%s: BIST fail flags %h", label, status[56:1]));
+    if (status[56:1] !== expected_status[56:1]) begin
+      fail($sformatf("%s: BIST fail flags %h, expected %h", label, status[56:1],
+                     expected_status[56:1]));
     end
 
     tap_load(IR_BIST_SIGNATURE);
     tap_data(160, '0, signature);
     for (int partition = 0; partition < 4; partition++) begin
-      if (signature[32*partition+:32] !== expected_partition) begin
+      if (signature[32*partition+:32] !== expected_signature[32*partition+:32]) begin
         fail($sformatf("%s: partition %0d signature %h, expected %h", label, partition,
-                       signature[32*partition+:32], expected_partition));
+                       signature[32*partition+:32], expected_signature[32*partition+:32]));
       end
     end
-    if (signature[159:128] !== expected_histogram) begin
+    if (signature[159:128] !== expected_signature[159:128]) begin
       fail($sformatf("%s: histogram signature %h, expected %h", label, signature[159:128],
-                     expected_histogram));
+                     expected_signature[159:128]));
     end
+  endtask
+
+  task automatic bist_to_pass(string label);
+    bist_to_result(label, 57'h1, {expected_histogram, {4{expected_partition}}});
   endtask
 
   task automatic check_bypass(bit [3:0] code);
@@ -1121,6 +1128,46 @@ module arran_tb;
     ring_scene();
     queue_set('{2, 0, 3, 1});
     frame(400);
+  endtask
+
+  // BIST with faulty macros
+  // The stuck bits sit in partition 0 and are set by plusargs of the macro models, which this
+  // run checks. Map macro 0 bit 77 stuck at 0 folds into bit 13 of the signature input. Z-buffer
+  // macro 1 is BIST macro 9, whose fold is rotated by 3 * 9 = 27, so its bit 38 stuck at 1
+  // folds into bit 38 - 32 = 6 and enters the signature in bit (6 + 27) mod 32 = 1 of rf_mix.
+  localparam string SRAM_STUCK = "77,0,u_cam0.u_backend.u_gather.g_macro[0].u_sram.u_macro";
+  localparam string REGFILE_STUCK = "38,1,u_cam0.u_backend.u_zbuffer.g_macro[1].u_rf.u_macro";
+
+  task automatic run_bist_fault();
+    stuck_list_t stuck;
+    string setting;
+    bit [15:0] failing;
+    bit [31:0] faulty_partition;
+    bit [56:0] expected_status;
+    int mismatches;
+    power_up();
+    tap_step(1'b0);
+
+    setting = "";
+    void'($value$plusargs("fakeram_stuck_bit=%s", setting));
+    if (setting != SRAM_STUCK) begin
+      fail($sformatf("bench: bist_fault needs +fakeram_stuck_bit=%s", SRAM_STUCK));
+    end
+    setting = "";
+    void'($value$plusargs("fakeregfile_stuck_bit=%s", setting));
+    if (setting != REGFILE_STUCK) begin
+      fail($sformatf("bench: bist_fault needs +fakeregfile_stuck_bit=%s", REGFILE_STUCK));
+    end
+
+    stuck.push_back('{macro: 0, position: 77, value: 1'b0});
+    stuck.push_back('{macro: 9, position: 38, value: 1'b1});
+    faulty_partition = march_with_faults(8, 4, stuck, mismatches, failing);
+    if (failing != 16'h0201) begin
+      fail($sformatf("model: stuck bits fail macros %h, expected 0201", failing));
+    end
+    expected_status = {44'h0, failing[11:0], 1'b1};
+    bist_to_result("stuck bits in partition 0", expected_status,
+                   {expected_histogram, {3{expected_partition}}, faulty_partition});
   endtask
 
   // Resets
@@ -1729,6 +1776,7 @@ module arran_tb;
     case (test_name)
       "workload": run_workload();
       "bist": run_bist();
+      "bist_fault": run_bist_fault();
       "resets": run_resets();
       "mapsets": run_mapsets();
       "review_points": run_review_points();
