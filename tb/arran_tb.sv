@@ -459,9 +459,14 @@ module arran_tb;
 
   task automatic drive_map(map_job job);
     int beat;
+    bit wait_edge;
     beat = 0;
+    wait_edge = !job.back_to_back;
     while (beat < job.length) begin
-      @(negedge npu_clk);
+      if (wait_edge) begin
+        @(negedge npu_clk);
+      end
+      wait_edge = 1'b1;
       if (npu_abort) begin
         seg_tvalid = 1'b0;
         return;
@@ -482,15 +487,21 @@ module arran_tb;
 
   initial begin : npu_driver
     map_job job;
+    bit next_now;
     forever begin
       @(negedge npu_clk);
       npu_abort = 1'b0;
-      if (npu_jobs.size() > 0) begin
+      next_now = npu_jobs.size() > 0;
+      while (next_now) begin
         job = npu_jobs.pop_front();
         npu_current = job;
         npu_busy = 1'b1;
         drive_map(job);
         npu_busy = 1'b0;
+        next_now = 1'b0;
+        if (!npu_abort && npu_jobs.size() > 0) begin
+          next_now = npu_jobs[0].back_to_back;
+        end
       end
     end
   end
@@ -1612,6 +1623,39 @@ module arran_tb;
     void'(queue_map(3, MAP_RANDOM));
     queue_set('{3, 0, 1, 2});
     frame(400);
+
+    // Camera 0's next map follows its first back to back, so the beats already on their way
+    // when the first map loads wait in partition 0's beat queue until that frame's pass two
+    // ends. After rst_n the queue fills entry 0 first. The two-beat packet and the first map
+    // take 2,050 entries, a whole number of turns of the ten-entry queue, which puts the first
+    // waiting beat in entry 0 and the others after it. Points on every pixel of row 0 read the
+    // map in the second frame.
+    step("camera 0's next map right behind its loaded one, then a frame on its first row");
+    core_reset();
+    points.delete();
+    for (int column = 0; column < IMAGE_COLUMNS - 1; column++) begin
+      points.push_back(scene.aim_point(1000, 16 * column, 0));
+    end
+    push_all(scene.aim());
+    configure_grid(-32768, -32768, 1024);
+    void'(queue_map(0, MAP_RANDOM, 2));
+    for (int camera = 1; camera < 4; camera++) begin
+      void'(queue_map(camera, MAP_RANDOM));
+    end
+    void'(queue_map(0, MAP_RANDOM));
+    job = queue_map(0, MAP_RANDOM);
+    job.back_to_back = 1'b1;
+    for (int camera = 1; camera < 4; camera++) begin
+      void'(queue_map(camera, MAP_RANDOM));
+    end
+    repeat (2) begin
+      push(pass_packet(1'b0));
+      push_all(points);
+      push(pass_packet(1'b1));
+      push_all(points);
+      push(pass_packet(1'b0));
+      readout();
+    end
   endtask
 
   // Constrained-random streams. Arguments are drawn one statement at a time, because the order

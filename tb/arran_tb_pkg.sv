@@ -38,12 +38,14 @@ package arran_tb_pkg;
     endfunction
   endclass
 
-  // One packet on the map stream. Without its last flag it runs into the next packet.
+  // One packet on the map stream. Without its last flag it runs into the next packet. A packet
+  // sent back to back follows the previous one without the driver's two idle cycles.
   class map_job;
     int       camera;
     map_image image;
     int       length;
     bit       last;
+    bit       back_to_back;
   endclass
 
   // Packets
