@@ -68,6 +68,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=bist +seed=1",
+      "+test=bist_fault +seed=1 +fakeram_stuck_bit=77,0,u_cam0.u_backend.u_gather.g_macro[0].u_sram.u_macro +fakeregfile_stuck_bit=38,1,u_cam0.u_backend.u_zbuffer.g_macro[1].u_rf.u_macro",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3",
