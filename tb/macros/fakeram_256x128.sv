@@ -12,9 +12,9 @@ module fakeram_256x128 (
   logic [127:0] mem [256];
 
   // Stuck read bit
-  // +fakeram_stuck_bit=BIT,VALUE,PATH holds read bit BIT at VALUE in the instance whose name
-  // ends in PATH. A flattened netlist names the instance by one escaped identifier, so the
-  // name is compared without its backslash and closing space.
+  // +fakeram_stuck_bit=BIT,VALUE,PATH holds read bit BIT at VALUE in the instance that PATH
+  // names. A flattened netlist names the instance by one escaped identifier, so the name is
+  // compared without its backslash and closing space.
   logic [127:0] stuck_mask;
   logic [127:0] stuck_value;
   string        stuck_setting;
@@ -34,14 +34,42 @@ module fakeram_256x128 (
     return plain;
   endfunction
 
+  // The instance lies in the partition that PATH starts with, and its name ends in the rest
+  // of PATH. Synthesis of a partition prefixes the names inside it, so the rest is compared
+  // as plain text.
+  function automatic bit names_instance(string own, string wanted);
+    int    split;
+    string block;
+    string rest;
+    split = -1;
+    for (int index = 0; index < wanted.len() && split < 0; index++) begin
+      if (wanted[index] == ".") begin
+        split = index;
+      end
+    end
+    if (split < 1 || split >= wanted.len() - 1) begin
+      return 1'b0;
+    end
+    block = {".", wanted.substr(0, split - 1), "."};
+    rest = wanted.substr(split + 1, wanted.len() - 1);
+    if (own.len() <= rest.len() || own.substr(own.len() - rest.len(), own.len() - 1) != rest) begin
+      return 1'b0;
+    end
+    for (int index = 0; index + block.len() <= own.len(); index++) begin
+      if (own.substr(index, index + block.len() - 1) == block) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
     stuck_mask = '0;
     stuck_value = '0;
     own_path = plain_name($sformatf("%m"));
     if ($value$plusargs("fakeram_stuck_bit=%s", stuck_setting) &&
         $sscanf(stuck_setting, "%d,%d,%s", stuck_position, stuck_level, stuck_path) == 3 &&
-        own_path.len() > stuck_path.len() &&
-        own_path.substr(own_path.len() - stuck_path.len() - 1, own_path.len() - 1) == {".", stuck_path}) begin
+        names_instance(own_path, stuck_path)) begin
       stuck_mask[stuck_position] = 1'b1;
       stuck_value[stuck_position] = stuck_level[0];
       $display("%s: read bit %0d stuck at %0d", own_path, stuck_position, stuck_level);
