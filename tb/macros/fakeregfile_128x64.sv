@@ -37,33 +37,48 @@ module fakeregfile_128x64 (
     return plain;
   endfunction
 
-  // The instance lies in the partition that PATH starts with, and its name ends in the rest
-  // of PATH. Synthesis of a partition prefixes the names inside it, so the rest is compared
-  // as plain text.
+  // Dotted names, compared part by part from the end. A gate-level run may carry a part with
+  // the prefix u_ (u_u_cam0 for u_cam0), so that form also matches.
+  function automatic int part_count(string name);
+    int count;
+    count = 1;
+    for (int index = 0; index < name.len(); index++) begin
+      if (name[index] == ".") begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic string part_from_end(string name, int count);
+    int stop;
+    stop = name.len();
+    for (int index = name.len() - 1; index >= -1; index--) begin
+      if (index < 0 || name[index] == ".") begin
+        if (count == 0) begin
+          return name.substr(index + 1, stop - 1);
+        end
+        count--;
+        stop = index;
+      end
+    end
+    return "";
+  endfunction
+
   function automatic bit names_instance(string own, string wanted);
-    int    split;
-    string block;
-    string rest;
-    split = -1;
-    for (int index = 0; index < wanted.len() && split < 0; index++) begin
-      if (wanted[index] == ".") begin
-        split = index;
-      end
-    end
-    if (split < 1 || split >= wanted.len() - 1) begin
+    string mine;
+    string theirs;
+    if (part_count(own) < part_count(wanted)) begin
       return 1'b0;
     end
-    block = {".", wanted.substr(0, split - 1), "."};
-    rest = wanted.substr(split + 1, wanted.len() - 1);
-    if (own.len() <= rest.len() || own.substr(own.len() - rest.len(), own.len() - 1) != rest) begin
-      return 1'b0;
-    end
-    for (int index = 0; index + block.len() <= own.len(); index++) begin
-      if (own.substr(index, index + block.len() - 1) == block) begin
-        return 1'b1;
+    for (int count = 0; count < part_count(wanted); count++) begin
+      mine = part_from_end(own, count);
+      theirs = part_from_end(wanted, count);
+      if (theirs == "" || (mine != theirs && mine != {"u_", theirs})) begin
+        return 1'b0;
       end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   initial begin
