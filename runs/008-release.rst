@@ -90,3 +90,48 @@ for the reason that its ``says`` names. The flat-timing fault, for example, ende
 
 Not run here: the design was not judged at other ``--seed`` draws of the mutants or of the
 DRC deck's windows (79 of 392 windows at the partition and 434 of 2,166 at the top).
+
+Bench after the release
+-----------------------
+
+The partition's mutant check in these runs left four survivors that the bench's list did
+not name. Three are now caught by bench changes made after the release, which touch no
+RTL, constraint or flow file: a run with a stuck read bit in one SRAM and one register
+file of partition 0 (``+test=bist_fault``), which shows a wrong compare and a wrong
+signature fold, and a step of ``+test=review_maps`` that leaves map beats waiting in a
+partition's beat queue. The fourth, ``u_grid.row_low[0]`` inverted, was proved equivalent
+(``tb/README.rst``, "Mutants"). The macro models needed the stuck bit to find their
+instance at gate level too: the first form matched only RTL names, and sign-off's
+``gatesim`` failed the new run on both netlists of the partition with::
+
+    ERROR at 5203.370 ns (clk cycle 5518): stuck bits in partition 0: BIST fail flags 00000000000000, expected 00000000000201
+
+Sign-off on those commits, with the layouts of this run (``--only``, so no verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - arran_cam
+     - arran_bpu
+   * - bench
+     - 15 of 15 runs
+     - 17 of 17 runs
+   * - coverage
+     - lines 100%, branches 99.4%
+     - lines 99.8%, branches 97.7%
+   * - mutants
+     - 29 of 30, and 20 of 20 in control (before: 27 of 30, 19 of 20)
+     - 27 of 30, and 17 of 20 in control (unchanged)
+   * - gatesim
+     - 24 of 24 items
+     - 24 of 24 items
+   * - design
+     - not run
+     - 14 of 14 items
+
+Not run on those commits: a whole sign-off or release run. The layouts, the constraints
+and the RTL are those of release 1.0. The changed files are the bench, the reference model,
+the macros' simulation models and the lists of bench runs. Of the other checks that read
+them, ``macros`` (pins of the models), ``rtl`` (random cycles), ``power`` and ``ir`` (the
+workload run) were not repeated; without the new plusargs the models behave as before.

@@ -83,6 +83,12 @@ Open, and limitations that the release carries:
 - Sign-off judges a sample: 30 and 20 mutants of one draw, and 79 of 392 DRC windows at the
   partition and 434 of 2,166 at the top. Other draws (`--seed`) were not run.
 
+After the release, the bench gained a run with stuck read bits in two partition macros
+(`+test=bist_fault`) and a step of `+test=review_maps`, which catch three mutants that
+survived the partition's mutant check (`tb/README.rst`, "Mutants"). They change no RTL,
+constraint or flow file. Their sign-off lines, and the checks not repeated on them, are in
+`runs/008-release.rst`, "Bench after the release".
+
 ## Documents
 
 | Document | Contents |
