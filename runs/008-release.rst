@@ -130,8 +130,29 @@ Sign-off on those commits, with the layouts of this run (``--only``, so no verdi
      - not run
      - 14 of 14 items
 
-Not run on those commits: a whole sign-off or release run. The layouts, the constraints
-and the RTL are those of release 1.0. The changed files are the bench, the reference model,
-the macros' simulation models and the lists of bench runs. Of the other checks that read
-them, ``macros`` (pins of the models), ``rtl`` (random cycles), ``power`` and ``ir`` (the
-workload run) were not repeated; without the new plusargs the models behave as before.
+The layouts, the constraints and the RTL are those of release 1.0. The changed files are
+the bench, the reference model, the macros' simulation models and the lists of bench runs.
+The release runs below repeat every check on them.
+
+Release bars on the later bench
+-------------------------------
+
+The release clone was then brought to commit cbd90b6, which holds those bench changes, and
+``signoff run --release`` ran again on the same build, the partition first (its run is the
+one that the top's ``levels`` check reads) and then the top, on 7 and 14 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time
+   * - arran_cam (cam-15)
+     - SIGNOFF PASS, 30 checks: ``bench`` 15 of 15, ``gatesim`` 24 of 24, ``mutants``,
+       ``faults`` 4 of 4, ``record`` 18 of 18
+     - 39 minutes
+   * - arran_bpu (bpu-10), ``-D partition_views=handoff``
+     - SIGNOFF PASS, 31 checks: ``bench`` 17 of 17, ``gatesim`` 24 of 24, ``levels`` on cam-15, 3 goals, ``faults`` 8 of 8, ``record`` 19 of 19
+     - 85 minutes
+
+The layouts, and so every layout and timing figure, are those of cam-13 and bpu-8.

@@ -259,3 +259,23 @@ report lines.
      - 1 (global route)
      - 0
      - 5,355
+   * - :doc:`008-release` cam-15
+     - arran_cam
+     - cbd90b6
+     - release sign-off on the layout of cam-13, later bench
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418
+   * - :doc:`008-release` bpu-10
+     - arran_bpu
+     - cbd90b6
+     - release sign-off on the layout of bpu-8, later bench
+     - +30.8
+     - 0
+     - +8.0 (FF)
+     - 1 (global route)
+     - 0
+     - 5,355

@@ -86,8 +86,9 @@ Open, and limitations that the release carries:
 After the release, the bench gained a run with stuck read bits in two partition macros
 (`+test=bist_fault`) and a step of `+test=review_maps`, which catch three mutants that
 survived the partition's mutant check (`tb/README.rst`, "Mutants"). They change no RTL,
-constraint or flow file. Their sign-off lines, and the checks not repeated on them, are in
-`runs/008-release.rst`, "Bench after the release".
+constraint or flow file. `signoff run --release` on commit cbd90b6, which holds them, passed
+again on the build of release 1.0: partition 30 checks (cam-15), top 31 (bpu-10)
+(`runs/008-release.rst`, "Release bars on the later bench").
 
 ## Documents
 
