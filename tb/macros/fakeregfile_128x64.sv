@@ -14,16 +14,15 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [128];
 
-  // Stuck read bit
-  // +fakeregfile_stuck_bit=BIT,VALUE,PATH holds read bit BIT at VALUE in the instance that
-  // PATH names. A flattened netlist names the instance by one escaped identifier, so the name
+  // Stuck read bits
+  // +fakeregfile_stuck_bit=BITS,VALUE,PATH holds read bits BITS (one bit, or HIGH:LOW) at VALUE
+  // in every instance that PATH names. Further BITS,VALUE,PATH groups may follow, separated
+  // by commas. A flattened netlist names the instance by one escaped identifier, so the name
   // is compared without its backslash and closing space.
   logic [63:0] stuck_mask;
   logic [63:0] stuck_value;
   string       stuck_setting;
-  string       stuck_path;
   string       own_path;
-  int          stuck_position;
   int          stuck_level;
 
   function automatic string plain_name(string name);
@@ -81,16 +80,47 @@ module fakeregfile_128x64 (
     return 1'b1;
   endfunction
 
+  function automatic void take_setting(string setting);
+    string fields[$];
+    int start;
+    int high;
+    int low;
+    start = 0;
+    for (int index = 0; index <= setting.len(); index++) begin
+      if (index == setting.len() || setting[index] == ",") begin
+        fields.push_back(setting.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    if (fields.size() % 3 != 0) begin
+      $error("%s: +fakeregfile_stuck_bit=%s is not a list of BITS,VALUE,PATH", own_path, setting);
+    end
+    for (int first = 0; first + 2 < fields.size(); first += 3) begin
+      if ($sscanf(fields[first], "%d:%d", high, low) != 2) begin
+        high = fields[first].atoi();
+        low = high;
+      end
+      stuck_level = fields[first+1].atoi();
+      if (names_instance(own_path, fields[first+2])) begin
+        for (int position = low; position <= high && position < 64; position++) begin
+          stuck_mask[position] = 1'b1;
+          stuck_value[position] = stuck_level[0];
+        end
+        if (high == low) begin
+          $display("%s: read bit %0d stuck at %0d", own_path, low, stuck_level);
+        end else begin
+          $display("%s: read bits %0d:%0d stuck at %0d", own_path, high, low, stuck_level);
+        end
+      end
+    end
+  endfunction
+
   initial begin
     stuck_mask = '0;
     stuck_value = '0;
     own_path = plain_name($sformatf("%m"));
-    if ($value$plusargs("fakeregfile_stuck_bit=%s", stuck_setting) &&
-        $sscanf(stuck_setting, "%d,%d,%s", stuck_position, stuck_level, stuck_path) == 3 &&
-        names_instance(own_path, stuck_path)) begin
-      stuck_mask[stuck_position] = 1'b1;
-      stuck_value[stuck_position] = stuck_level[0];
-      $display("%s: read bit %0d stuck at %0d", own_path, stuck_position, stuck_level);
+    if ($value$plusargs("fakeregfile_stuck_bit=%s", stuck_setting)) begin
+      take_setting(stuck_setting);
     end
   end
 
