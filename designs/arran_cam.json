@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=bist +seed=1",
-      "+test=bist_fault +seed=1 +fakeram_stuck_bit=77,0,u_cam0.u_backend.u_gather.g_macro[0].u_sram.u_macro +fakeregfile_stuck_bit=38,1,u_cam0.u_backend.u_zbuffer.g_macro[1].u_rf.u_macro",
+      "+test=bist_fault +seed=1 +fakeram_stuck_bit=127:96,1,u_sram.u_macro,95:64,0,g_macro[1].u_sram.u_macro,95:64,0,g_macro_sram[1].u_sram.u_macro +fakeregfile_stuck_bit=31:0,0,u_rf.u_macro,63:32,1,g_macro[1].u_rf.u_macro",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3",

@@ -1142,18 +1142,30 @@ module arran_tb;
   endtask
 
   // BIST with faulty macros
-  // The stuck bits sit in partition 0 and are set by plusargs of the macro models, which this
-  // run checks. Map macro 0 bit 77 stuck at 0 folds into bit 13 of the signature input. Z-buffer
-  // macro 1 is BIST macro 9, whose fold is rotated by 3 * 9 = 27, so its bit 38 stuck at 1
-  // folds into bit 38 - 32 = 6 and enters the signature in bit (6 + 27) mod 32 = 1 of rf_mix.
-  localparam string SRAM_STUCK = "77,0,u_cam0.u_backend.u_gather.g_macro[0].u_sram.u_macro";
-  localparam string REGFILE_STUCK = "38,1,u_cam0.u_backend.u_zbuffer.g_macro[1].u_rf.u_macro";
+  // The stuck bits are set by plusargs of the macro models, which this run checks. Every SRAM
+  // reads bits 127:96 as 1, so its fold is all ones on r0, and every register file reads bits
+  // 31:0 as 0, so its fold is all ones on r1. With every fold alike, each second partial XOR of
+  // a chain would be 0, so map macro 1, histogram macro 1 and z-buffer macro 1 also read their
+  // next slice stuck at the other value. Every fold bit and every partial XOR of each MISR input
+  // is then 1 on r0 or r1 reads, in all four partitions and in the histogram.
+  localparam string SRAM_STUCK = {"127:96,1,u_sram.u_macro,95:64,0,g_macro[1].u_sram.u_macro,",
+                                  "95:64,0,g_macro_sram[1].u_sram.u_macro"};
+  localparam string REGFILE_STUCK = "31:0,0,u_rf.u_macro,63:32,1,g_macro[1].u_rf.u_macro";
+
+  function automatic void stick_bits(ref stuck_list_t stuck, input int macro, int high, int low,
+                                     bit value);
+    for (int position = low; position <= high; position++) begin
+      stuck.push_back('{macro: macro, position: position, value: value});
+    end
+  endfunction
 
   task automatic run_bist_fault();
     stuck_list_t stuck;
     string setting;
-    bit [15:0] failing;
+    bit [15:0] partition_failing;
+    bit [15:0] histogram_failing;
     bit [31:0] faulty_partition;
+    bit [31:0] faulty_histogram;
     bit [56:0] expected_status;
     int mismatches;
     power_up();
@@ -1170,15 +1182,24 @@ module arran_tb;
       fail($sformatf("bench: bist_fault needs +fakeregfile_stuck_bit=%s", REGFILE_STUCK));
     end
 
-    stuck.push_back('{macro: 0, position: 77, value: 1'b0});
-    stuck.push_back('{macro: 9, position: 38, value: 1'b1});
-    faulty_partition = march_with_faults(8, 4, stuck, mismatches, failing);
-    if (failing != 16'h0201) begin
-      fail($sformatf("model: stuck bits fail macros %h, expected 0201", failing));
+    // Macros 0 to 7 are SRAMs and 8 to 11 register files, as in the fail flags
+    for (int macro = 0; macro < 8; macro++) begin
+      stick_bits(stuck, macro, 127, 96, 1'b1);
     end
-    expected_status = {44'h0, failing[11:0], 1'b1};
-    bist_to_result("stuck bits in partition 0", expected_status,
-                   {expected_histogram, {3{expected_partition}}, faulty_partition});
+    stick_bits(stuck, 1, 95, 64, 1'b0);
+    for (int macro = 8; macro < 12; macro++) begin
+      stick_bits(stuck, macro, 31, 0, 1'b0);
+    end
+    stick_bits(stuck, 9, 63, 32, 1'b1);
+    faulty_partition = march_with_faults(8, 4, stuck, mismatches, partition_failing);
+    faulty_histogram = march_with_faults(8, 0, stuck, mismatches, histogram_failing);
+    if (partition_failing != 16'h0FFF || histogram_failing != 16'h00FF) begin
+      fail($sformatf("model: stuck bits fail macros %h and %h, expected 0fff and 00ff",
+                     partition_failing, histogram_failing));
+    end
+    expected_status = {histogram_failing[7:0], {4{partition_failing[11:0]}}, 1'b1};
+    bist_to_result("stuck bits in every macro", expected_status,
+                   {faulty_histogram, {4{faulty_partition}}});
   endtask
 
   // Resets
