@@ -1103,6 +1103,58 @@ module arran_tb;
     end
   endtask
 
+  // rst_n with TCK running
+  // The pulse falls 6 ns after the rising edge of the given TAP step and rises 25 ns later, so
+  // that the two rising edges after its release, over which the mode register and tap_tdo stay
+  // clear, are the next two steps.
+  task automatic core_reset_on_step(int steps);
+    wait (tap_steps_done == steps);
+    #(TCK_PERIOD * 0.3);
+    core_reset_begin();
+    #(RESET_NS + 5.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic check_tap_across_reset();
+    bit [11:0] expected;
+    bit [11:0] shifted;
+    int first;
+
+    step("rst_n in Shift-DR under BYPASS, tap_tdo 0 to the second TCK edge after release");
+    tap_load(IR_BYPASS);
+    tap_run();
+    tap_results.delete();
+    first = tap_steps_done;
+    tap_step(1'b1);
+    tap_step(1'b0);
+    tap_step(1'b0);
+    for (int index = 0; index < 12; index++) begin
+      tap_step(index == 11, 1'b1);
+    end
+    tap_step(1'b1);
+    tap_step(1'b0);
+    core_reset_on_step(first + 6);
+    tap_run();
+    expected = 12'b1111_1100_0110;
+    for (int index = 0; index < 12; index++) begin
+      shifted[index] = tap_results[3+index];
+    end
+    if (shifted !== expected) begin
+      fail($sformatf("tap_tdo across rst_n in Shift-DR reads %b, expected %b", shifted,
+                     expected));
+    end
+
+    step("rst_n released one TCK edge before Update-IR of BIST_RUN, which sets no mode");
+    tap_run();
+    first = tap_steps_done;
+    fork
+      tap_load(IR_BIST_RUN);
+      core_reset_on_step(first + 7);
+    join
+    cycles(3000);
+    check_status_zero("after BIST_RUN left Update-IR on the second TCK edge after rst_n");
+  endtask
+
   task automatic run_bist();
     power_up();
     tap_step(1'b0);
@@ -1128,6 +1180,8 @@ module arran_tb;
     tap_logic_reset();
     check_idcode("after Test-Logic-Reset");
     check_status_zero("after Test-Logic-Reset");
+
+    check_tap_across_reset();
 
     step("rst_n alone with TCK stopped clears test_mode and bist_mode");
     tap_load(IR_SCAN_MODE);
