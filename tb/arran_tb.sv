@@ -1360,6 +1360,20 @@ module arran_tb;
     npu_rst_n = 1'b1;
     ring_scene();
     frame(400);
+    reset_after_origin();
+  endtask
+
+  // The partitions' input registers still hold the last packet after rst_n, so the origin
+  // packet sent last must not come back into the reset grid.
+  task automatic reset_after_origin();
+    step("rst_n alone right after a grid origin packet, then a frame on the reset grid");
+    push(origin_packet(-3 * 256, -5 * 256));
+    flush();
+    cycles(40);
+    core_reset();
+    queue_set('{3, 1, 2, 0});
+    configure_ring(6);
+    frame(400);
   endtask
 
   // Review cases on points
@@ -1768,7 +1782,233 @@ module arran_tb;
       end
       flush();
     end
+    sweep_front_end();
     wait_readouts(400000);
+  endtask
+
+  // Front-end sweep
+  // Scores of each class on the two colours of a checkerboard, close to a quarter circle, so
+  // that the winning class changes every few sixteenths of fu and fv and a pixel coordinate
+  // one LSB off shows as another class.
+  function automatic map_image fan_map(int rotation);
+    map_image image;
+    int near_score[CLASSES];
+    int far_score[CLASSES];
+    int class_index;
+    near_score = '{15, 14, 13, 12, 10, 7, 4, 0};
+    far_score = '{0, 4, 7, 9, 11, 13, 14, 15};
+    image = new();
+    image.label = rotation;
+    for (int row = 0; row < IMAGE_ROWS; row++) begin
+      for (int column = 0; column < IMAGE_COLUMNS; column++) begin
+        for (int slot = 0; slot < CLASSES; slot++) begin
+          class_index = (slot + rotation) % CLASSES;
+          image.pixel[row][column][4*class_index+:4] =
+            4'((row + column) % 2 == 0 ? near_score[slot] : far_score[slot]);
+        end
+      end
+    end
+    return image;
+  endfunction
+
+  // Depth is about 2x for every camera, u = 63 + f y / 2048 x and v = 32 + f z / 4096 x. The
+  // focal coefficient f grows with the depth range, so that y and z reach the image borders
+  // at every depth.
+  function automatic void sweep_matrix(int lead, output int coefficient[3][4]);
+    int focal;
+    focal = lead < 15 ? 1 << (lead + 2) : 131071;
+    coefficient = '{'{126 * ONE, focal, 0, 0}, '{64 * ONE, 0, focal / 2, 0},
+                    '{2 * ONE + 1, 0, 0, 0}};
+  endfunction
+
+  function automatic int clamp_coordinate(longint value);
+    if (value < -32768) begin
+      return -32768;
+    end
+    if (value > 32767) begin
+      return 32767;
+    end
+    return int'(value);
+  endfunction
+
+  // A point at the given u4 (or v4) whose product q * r lies as close as the window allows to
+  // the top (or the bottom) of its rounding step, so that r or the product one LSB off moves it
+  // to the next pixel sixteenth
+  function automatic bit [63:0] rounding_edge_point(int coefficient[3][4], int x, int target,
+                                                    int across, bit vertical, bit top);
+    longint estimate;
+    longint remainder;
+    longint best_remainder;
+    int y;
+    int z;
+    int best_y;
+    int best_z;
+    bit found;
+    projection_t projection;
+    found = 1'b0;
+    best_remainder = 0;
+    best_y = 0;
+    best_z = 0;
+    for (int step = -96; step <= 96; step++) begin
+      if (vertical) begin
+        estimate = longint'(target - 512) * 128 * x / coefficient[1][2];
+        z = clamp_coordinate(estimate + step);
+        y = clamp_coordinate(longint'(across - 1008) * 128 * x / coefficient[0][1]);
+      end else begin
+        estimate = longint'(target - 1008) * 128 * x / coefficient[0][1];
+        y = clamp_coordinate(estimate + step);
+        z = clamp_coordinate(longint'(across - 512) * 128 * x / coefficient[1][2]);
+      end
+      projection = project(coefficient, 16'(x), 16'(y), 16'(z));
+      if (!projection.in_front || (vertical ? projection.v4 : projection.u4) != target) begin
+        continue;
+      end
+      remainder = ((vertical ? projection.q1 : projection.q0) * longint'(projection.reciprocal))
+                  & ((64'd1 << (12 + projection.lead)) - 1);
+      if (!found || (top ? remainder > best_remainder : remainder < best_remainder)) begin
+        found = 1'b1;
+        best_remainder = remainder;
+        best_y = y;
+        best_z = z;
+      end
+    end
+    if (!found) begin
+      scene.misses++;
+    end
+    return point_packet(x, best_y, best_z);
+  endfunction
+
+  // Camera matrices, depths from 128 to 65535 (every leading-one position), pixel positions
+  // over the whole image and on both edges of each axis, then grid origins and scales over
+  // their whole range with points on the edges of cells. Every point is in pass two after a
+  // z-buffer clear, so each one shows in the histogram.
+  task automatic sweep_front_end();
+    int coefficient[3][4];
+    int order[4];
+    int u_edges[4];
+    int v_edges[4];
+    bit edge_tops[4];
+    int x;
+    int y;
+    int z;
+    int u4;
+    int v4;
+    int across;
+    int scale;
+    int last_cell;
+    int grid_cell;
+    longint offset[2][12];
+    longint low;
+    longint high;
+    longint widest[2];
+    int origin[2];
+    map_job job;
+    step("front-end sweep: depths, pixel edges, grid origins and scales over their range");
+    random_order(order);
+    foreach (order[index]) begin
+      job = new();
+      job.camera = order[index];
+      job.image = fan_map(order[index]);
+      job.length = MAP_BEATS;
+      job.last = 1'b1;
+      npu_jobs.push_back(job);
+    end
+    random_push(clear_packet(1'b1, 1'b1));
+    random_push(origin_packet(-32768, -32768));
+    random_push(scale_packet(1024));
+    random_push(pass_packet(1'b1));
+
+    // Depths of each leading-one position, more of them at 7, 8, 14 and 15
+    u_edges = '{2031, 2032, 0, -1};
+    v_edges = '{1007, 1008, 0, -1};
+    edge_tops = '{1'b1, 1'b0, 1'b0, 1'b1};
+    for (int lead = 7; lead < 16; lead++) begin
+      sweep_matrix(lead, coefficient);
+      for (int camera = 0; camera < CAMERAS; camera++) begin
+        for (int row = 0; row < 3; row++) begin
+          for (int column = 0; column < 4; column++) begin
+            random_push(matrix_packet(camera, row, column, coefficient[row][column]));
+          end
+        end
+      end
+      repeat ((lead < 9 || lead > 13) ? 60 : 24) begin
+        x = stream_random.range(1 << (lead - 1), (1 << lead) - 1);
+        u4 = stream_random.range(-8, 2040);
+        v4 = stream_random.range(-8, 1016);
+        y = clamp_coordinate(longint'(u4 - 1008) * 128 * x / coefficient[0][1]);
+        z = clamp_coordinate(longint'(v4 - 512) * 128 * x / coefficient[1][2]);
+        random_push(point_packet(x, y, z));
+      end
+      for (int index = 0; index < 4; index++) begin
+        x = stream_random.range(1 << (lead - 1), (1 << lead) - 1);
+        across = stream_random.range(16, 2000);
+        random_push(rounding_edge_point(coefficient, x, u_edges[index], across, 1'b0,
+                                        edge_tops[index]));
+        x = stream_random.range(1 << (lead - 1), (1 << lead) - 1);
+        across = stream_random.range(16, 990);
+        random_push(rounding_edge_point(coefficient, x, v_edges[index], across, 1'b1,
+                                        edge_tops[index]));
+      end
+    end
+
+    // Every camera at one pixel (depth 256, u4 1031, v4 515), so that the cell alone places
+    // each count
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      for (int row = 0; row < 3; row++) begin
+        for (int column = 0; column < 4; column++) begin
+          random_push(matrix_packet(camera, row, column,
+                                    column < 3 ? 0 : (row == 0 ? 66048 : row == 1 ? 33024 : 1024)));
+        end
+      end
+    end
+
+    // Scales of every magnitude. Each point lies on the first or last offset of its column
+    // and row, or inside them, and the origin is drawn so that every point of the group fits
+    // in 16 bits.
+    repeat (32) begin
+      scale = int'(stream_random.next() & 32'hFFFF);
+      scale = scale >> stream_random.range(0, 11);
+      last_cell = scale == 0 ? 0 : int'((longint'(65535) * scale) >> 20);
+      if (last_cell > 63) begin
+        last_cell = 63;
+      end
+      widest = '{0, 0};
+      for (int index = 0; index < 12; index++) begin
+        for (int axis = 0; axis < 2; axis++) begin
+          grid_cell = stream_random.range(0, last_cell);
+          if (scale == 0) begin
+            low = 0;
+            high = 65535;
+          end else begin
+            low = ((longint'(grid_cell) << 20) + scale - 1) / scale;
+            high = ((longint'(grid_cell + 1) << 20) + scale - 1) / scale - 1;
+            if (high > 65535) begin
+              high = 65535;
+            end
+          end
+          case (stream_random.range(0, 2))
+            0: offset[axis][index] = low;
+            1: offset[axis][index] = high;
+            default: offset[axis][index] = low + longint'(stream_random.next()) % (high - low + 1);
+          endcase
+          if (offset[axis][index] > widest[axis]) begin
+            widest[axis] = offset[axis][index];
+          end
+        end
+      end
+      origin[0] = stream_random.range(-32768, 32767 - int'(widest[0]));
+      origin[1] = stream_random.range(-32768, 32767 - int'(widest[1]));
+      random_push(origin_packet(origin[0], origin[1]));
+      random_push(scale_packet(scale));
+      for (int index = 0; index < 12; index++) begin
+        z = stream_random.range(-32768, 32767);
+        random_push(point_packet(origin[0] + int'(offset[0][index]),
+                                 origin[1] + int'(offset[1][index]), z));
+      end
+    end
+    random_push(pass_packet(1'b0));
+    random_push(readout_packet());
+    flush();
   endtask
 
   // Start-up
