@@ -1556,6 +1556,81 @@ module arran_tb;
     queue_set('{3, 2, 1, 0});
     push(pass_packet(1'b0));
     readout();
+    tie_frame();
+  endtask
+
+  // Ties and bursts
+  // Classes 0 and 7 tie at 14 in every pixel, so class 0 wins and a single score bit set in
+  // class 7 changes the result. A patch around pixel (64, 32) holds class 7 alone.
+  function automatic map_image tie_map();
+    map_image image;
+    image = new();
+    for (int row = 0; row < IMAGE_ROWS; row++) begin
+      for (int column = 0; column < IMAGE_COLUMNS; column++) begin
+        if (row >= 30 && row <= 34 && column >= 56 && column <= 76) begin
+          image.pixel[row][column] = 32'hF000_0000;
+        end else begin
+          image.pixel[row][column] = 32'hE000_000E;
+        end
+      end
+    end
+    return image;
+  endfunction
+
+  function automatic void queue_image(int camera, map_image image);
+    map_job job;
+    job = new();
+    job.camera = camera;
+    job.image = image;
+    job.length = MAP_BEATS;
+    job.last = 1'b1;
+    npu_jobs.push_back(job);
+  endfunction
+
+  // A point at depth x and lateral offset y with z = 0 lands in the class-7 patch under the aim
+  // matrices, and with the grid at (0, 0) and 64 LSBs a cell in cell (x / 64, y / 64)
+  function automatic bit [63:0] burst_point(int column, int row, int bank);
+    bit [63:0] data;
+    bev_t bev;
+    data = point_packet(64 * column + 20, 64 * row + 10, 0);
+    bev = bev_cell(data[15:0], data[31:16], 16'h0, 16'h0, 16'd16384);
+    if (!bev.in_grid || histogram_bank(bev.index, 4) != bank) begin
+      fail($sformatf("bench: burst point for cell %0d, %0d misses bank %0d", column, row, bank));
+    end
+    return data;
+  endfunction
+
+  task automatic tie_frame();
+    int columns[6];
+    step("tie maps, one point on pixel 4k + 3 of every beat of a map row");
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      queue_image(camera, tie_map());
+    end
+    push_all(scene.aim());
+    push(clear_packet(1'b1, 1'b1));
+    configure_grid(-32768, -32768, 1024);
+    push(pass_packet(1'b1));
+    for (int beat = 0; beat < 32; beat++) begin
+      push(scene.aim_point(1000, 16 * (4 * beat + 3), 16 * 10));
+    end
+
+    // Four results of one point form one update of four in a lane, and the copies behind it
+    // merge into it while its word is read. Then different words of one bank in turn fill
+    // that bank's queue, so that its last updates are still queued when the readout arrives.
+    step("a burst on one cell of bank 1, a burst over words of bank 3, a readout right behind");
+    configure_grid(0, 0, 16384);
+    repeat (12) begin
+      push(burst_point(3, 0, 1));
+    end
+    columns = '{15, 23, 7, 31, 14, 6};
+    for (int index = 0; index < 24; index++) begin
+      push(burst_point(columns[index % 6], 0, 3));
+    end
+    push(burst_point(7, 0, 3));
+    push(burst_point(6, 0, 3));
+    push(readout_packet());
+    push(pass_packet(1'b0));
+    wait_readouts();
   endtask
 
   // Review cases on maps
