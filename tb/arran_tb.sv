@@ -1556,6 +1556,44 @@ module arran_tb;
     queue_set('{3, 2, 1, 0});
     push(pass_packet(1'b0));
     readout();
+    far_depth_lanes();
+  endtask
+
+  // Depths from 32 m up set bit 13 of a stored depth, which the near scenes leave clear. Each
+  // lane of each z-buffer macro gets its own depth, the lane in bits 11:10 and the macro in 9:8.
+  task automatic far_depth_lanes();
+    bit [63:0] first[$];
+    bit [63:0] second[$];
+    int occluded_before;
+    int depth;
+    int zx;
+    int zy;
+    step("far depths in every lane of every z-buffer macro, then pass two at + 64 and + 65");
+    push_all(scene.aim());
+    configure_grid(-32768, -32768, 1024);
+    queue_set('{0, 1, 2, 3});
+    push(clear_packet(1'b1, 1'b0));
+    for (int macro = 0; macro < 4; macro++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        depth = 8192 + 1024 * lane + 256 * macro + 85;
+        zx = 4 * (6 + macro) + lane;
+        zy = 7 + 6 * macro;
+        first.push_back(scene.aim_point(depth, 32 * zx + 8, 32 * zy + 8));
+        second.push_back(scene.aim_point(depth + 64, 32 * zx + 4, 32 * zy + 8));
+        second.push_back(scene.aim_point(depth + 65, 32 * zx + 12, 32 * zy + 24));
+      end
+    end
+    occluded_before = model.occluded;
+    push(pass_packet(1'b0));
+    push_all(first);
+    push(pass_packet(1'b1));
+    push_all(second);
+    push(pass_packet(1'b0));
+    readout();
+    if (model.occluded - occluded_before != CAMERAS * 16) begin
+      fail($sformatf("bench: %0d occluded results, the far depths plan %0d",
+                     model.occluded - occluded_before, CAMERAS * 16));
+    end
   endtask
 
   // Review cases on maps
