@@ -1286,6 +1286,40 @@ module arran_tb;
     npu_rst_n = 1'b1;
     ring_scene();
     frame(500);
+    resets_in_flight(phase);
+  endtask
+
+  // Every point is aimed into all four images at one depth, so that each partition returns a
+  // result for nearly every pass-two point and results are on their way to the top when rst_n
+  // falls. The clear then restarts the z-buffer clear part-way through.
+  task automatic resets_in_flight(real phase);
+    bit [63:0] points[$];
+    step("rst_n alone while every partition returns pass-two results");
+    push_all(scene.aim());
+    configure_grid(-32768, -32768, 1024);
+    queue_set('{1, 2, 3, 0});
+    for (int index = 0; index < 300; index++) begin
+      points.push_back(scene.aim_point(1000, 16 * (index % 126) + 8, 16 * (index % 62) + 8));
+    end
+    push(pass_packet(1'b0));
+    push_all(points);
+    wait_maps_sent();
+    flush();
+    push(pass_packet(1'b1));
+    push_all(points);
+    cycles(150);
+    #(phase);
+    core_reset();
+
+    step("rst_n alone part-way through a z-buffer clear");
+    push(clear_packet(1'b1, 1'b0));
+    flush();
+    cycles(80);
+    #(phase);
+    core_reset();
+    ring_scene();
+    queue_set('{3, 1, 2, 0});
+    frame(300);
   endtask
 
   // Map sets across resets
