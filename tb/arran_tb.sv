@@ -1361,6 +1361,40 @@ module arran_tb;
     npu_rst_n = 1'b1;
     ring_scene();
     frame(500);
+    resets_in_flight(phase);
+  endtask
+
+  // Every point is aimed into all four images at one depth, so that each partition returns a
+  // result for nearly every pass-two point and results are on their way to the top when rst_n
+  // falls. The clear then restarts the z-buffer clear part-way through.
+  task automatic resets_in_flight(real phase);
+    bit [63:0] points[$];
+    step("rst_n alone while every partition returns pass-two results");
+    push_all(scene.aim());
+    configure_grid(-32768, -32768, 1024);
+    queue_set('{1, 2, 3, 0});
+    for (int index = 0; index < 300; index++) begin
+      points.push_back(scene.aim_point(1000, 16 * (index % 126) + 8, 16 * (index % 62) + 8));
+    end
+    push(pass_packet(1'b0));
+    push_all(points);
+    wait_maps_sent();
+    flush();
+    push(pass_packet(1'b1));
+    push_all(points);
+    cycles(150);
+    #(phase);
+    core_reset();
+
+    step("rst_n alone part-way through a z-buffer clear");
+    push(clear_packet(1'b1, 1'b0));
+    flush();
+    cycles(80);
+    #(phase);
+    core_reset();
+    ring_scene();
+    queue_set('{3, 1, 2, 0});
+    frame(300);
   endtask
 
   // Map sets across resets
@@ -1646,6 +1680,7 @@ module arran_tb;
     push(pass_packet(1'b0));
     readout();
     tie_frame();
+    far_depth_lanes();
   endtask
 
   // Ties and bursts
@@ -1720,6 +1755,43 @@ module arran_tb;
     push(readout_packet());
     push(pass_packet(1'b0));
     wait_readouts();
+  endtask
+
+  // Depths from 32 m up set bit 13 of a stored depth, which the near scenes leave clear. Each
+  // lane of each z-buffer macro gets its own depth, the lane in bits 11:10 and the macro in 9:8.
+  task automatic far_depth_lanes();
+    bit [63:0] first[$];
+    bit [63:0] second[$];
+    int occluded_before;
+    int depth;
+    int zx;
+    int zy;
+    step("far depths in every lane of every z-buffer macro, then pass two at + 64 and + 65");
+    push_all(scene.aim());
+    configure_grid(-32768, -32768, 1024);
+    queue_set('{0, 1, 2, 3});
+    push(clear_packet(1'b1, 1'b0));
+    for (int macro = 0; macro < 4; macro++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        depth = 8192 + 1024 * lane + 256 * macro + 85;
+        zx = 4 * (6 + macro) + lane;
+        zy = 7 + 6 * macro;
+        first.push_back(scene.aim_point(depth, 32 * zx + 8, 32 * zy + 8));
+        second.push_back(scene.aim_point(depth + 64, 32 * zx + 4, 32 * zy + 8));
+        second.push_back(scene.aim_point(depth + 65, 32 * zx + 12, 32 * zy + 24));
+      end
+    end
+    occluded_before = model.occluded;
+    push(pass_packet(1'b0));
+    push_all(first);
+    push(pass_packet(1'b1));
+    push_all(second);
+    push(pass_packet(1'b0));
+    readout();
+    if (model.occluded - occluded_before != CAMERAS * 16) begin
+      fail($sformatf("bench: %0d occluded results, the far depths plan %0d",
+                     model.occluded - occluded_before, CAMERAS * 16));
+    end
   endtask
 
   // Review cases on maps
