@@ -279,3 +279,13 @@ report lines.
      - 1 (global route)
      - 0
      - 5,355
+   * - :doc:`009-other-draws`
+     - both
+     - fc21ac9
+     - draws 2 to 4 of the sampled checks on the layouts of cam-13 and bpu-8
+     - -
+     - -
+     - -
+     - -
+     - 0 (every draw)
+     - -

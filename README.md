@@ -81,7 +81,11 @@ Open, and limitations that the release carries:
   one phase of `clk`. The synchronizer can add a cycle in silicon, which the 3,000-cycle
   wait of the test procedure covers.
 - Sign-off judges a sample: 30 and 20 mutants of one draw, and 79 of 392 DRC windows at the
-  partition and 434 of 2,166 at the top. Other draws (`--seed`) were not run.
+  partition and 434 of 2,166 at the top. Draws 2 to 4 (`runs/009-other-draws.rst`) passed
+  DRC, gatesim and rtl at both levels, but on the release's bench two mutant draws fell
+  below the bar (top draw 2, 25 of 30; partition draw 4, 24 of 30). The bench has since
+  been extended for every survivor (commit 524f58c, no RTL change); its other draws and a
+  release run on it have not been run yet.
 
 After the release, the bench gained a run with stuck read bits in two partition macros
 (`+test=bist_fault`) and a step of `+test=review_maps`, which catch three mutants that
