@@ -67,5 +67,9 @@ Each set of bench changes was confirmed on its own with the draws it addressed (
 2, 3 and 4 and the default draw all passed with the BIST and histogram changes). The
 partition's draw 4 still failed on each set alone (24 or 25 of 30), since its survivors
 were spread over the sets. The merged bench (commit 524f58c) passes ``design`` (14 of 14)
-and ``bench`` (17 of 17). Its mutant draws 2 to 4, and a release run on it, were not run
-before this record was written; the default draw's result is given in the README.
+and ``bench`` (17 of 17), and the partition's default mutant draw (29 of 30, 20 of 20). Its
+partition draw 4 still fails, at 25 of 30 (16 of 20 in control): ``v_2[16]``,
+``input_type[3]``, ``write_select`` and ``finish[1]`` are among the listed survivors, and
+``u_backend.u_zbuffer.s1_depth[10]`` stuck at 1 in the near-range compare survives without a
+listed reason. That draw stays a listed miss. The top's draws and a release run on the merged
+bench were not run before this record was written.

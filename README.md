@@ -84,8 +84,10 @@ Open, and limitations that the release carries:
   partition and 434 of 2,166 at the top. Draws 2 to 4 (`runs/009-other-draws.rst`) passed
   DRC, gatesim and rtl at both levels, but on the release's bench two mutant draws fell
   below the bar (top draw 2, 25 of 30; partition draw 4, 24 of 30). The bench has since
-  been extended for every survivor (commit 524f58c, no RTL change); its other draws and a
-  release run on it have not been run yet.
+  been extended for the survivors (commit 524f58c, no RTL change). On it the partition's
+  draw 4 still fails at 25 of 30, with the near-range compare bit `s1_depth[10]` of the
+  z-buffer a survivor without a listed reason. The top's draws and a release run on the
+  merged bench have not been run.
 
 After the release, the bench gained a run with stuck read bits in two partition macros
 (`+test=bist_fault`) and a step of `+test=review_maps`, which catch three mutants that
