@@ -73,5 +73,4 @@ partition draw 4 still fails, at 25 of 30 (16 of 20 in control): ``v_2[16]``,
 ``u_backend.u_zbuffer.s1_depth[10]`` stuck at 1 in the near-range compare survives without a
 listed reason. That draw stays a listed miss. The top's default draw passes on the merged
 bench (27 of 30, 17 of 20, the six survivors already listed). Its draws 2 to 4 and a
-release run on the merged
-bench were not run before this record was written.
+release run on the merged bench were not run before this record was written.
