@@ -94,7 +94,9 @@ After the release, the bench gained a run with stuck read bits in two partition 
 survived the partition's mutant check (`tb/README.rst`, "Mutants"). They change no RTL,
 constraint or flow file. `signoff run --release` on commit cbd90b6, which holds them, passed
 again on the build of release 1.0: partition 30 checks (cam-15), top 31 (bpu-10)
-(`runs/008-release.rst`, "Release bars on the later bench").
+(`runs/008-release.rst`, "Release bars on the later bench"). Since then `bist_fault` holds
+stuck read bits in every macro of every partition and of the histogram (commit 524f58c); that
+form has not yet run on the gate-level netlists.
 
 ## Documents
 
