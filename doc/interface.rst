@@ -195,10 +195,12 @@ map has been written, and is released when pass two ends (a pass packet selectin
 one after pass two has been taken through that camera's partition). Pass-two points wait
 for their camera's map. The NPU must therefore send the four maps of a frame, in any
 camera order, before any map of the next frame. A stream that breaks this rule (two maps
-for one camera within a set) stalls once the queue's head waits for a camera that holds a
-map which pass two will not release, and stays stalled until ``rst_n`` or ``npu_rst_n``.
+for one camera within a set) has no specified outcome: the second whole map for a camera
+within one set is dropped, and the cameras' maps no longer follow the frames until
+``rst_n``.
 
-Maps are counted in sets of four, on the NPU side and again on the core side. Only maps
+Maps are counted in sets of four on the NPU side (release 1.0 counted them again on the
+core side, for ``map_unload``). Only maps
 that count (exactly 2,048 beats) are counted, so a map that is sent again after a bad one
 stays in its frame's set. A set starts with the first map after reset, or after the
 fourth map of the previous set.
@@ -216,15 +218,17 @@ Resets
      - 16 cycles of ``npu_clk`` (20 ns), with ``clk`` and ``npu_clk`` running
      - Clears all core logic and every partition, the configuration and every map-loaded
        flag. Flushes both sides of the map queue. Clears the TAP's mode register
-       (``test_mode``, ``bist_mode``) asynchronously, without ``tap_tck``. After release,
+       (``test_mode``, ``bist_mode``) asynchronously, without ``tap_tck``. Clears the
+       record of the cameras whose whole map of the open set was taken. After release,
        clears the z-buffers and the histogram in hardware; ``pt_tready`` stays 0 until
        that ends (at most 300 ``clk`` cycles). A readout in progress ends without
        ``hist_tlast``.
    * - ``npu_rst_n``
      - 16 cycles of ``npu_clk`` (20 ns), with ``clk`` and ``npu_clk`` running
-     - Flushes both sides of the map queue and abandons a map in progress. Releases the
-       map-loaded flag of every camera loaded from the unfinished set. Points, the
-       histogram and configuration are kept.
+     - Cuts the map that was being sent. Every beat already taken on ``seg_*`` stays in
+       the map queue and is delivered. Keeps the record of the cameras whose whole map of
+       the open set was taken, every map-loaded flag, points, the histogram and the
+       configuration.
    * - ``tap_trst_n``
      - 2 cycles of ``tap_tck`` (40 ns)
      - Resets the TAP controller, its instruction and mode register asynchronously.
@@ -238,8 +242,17 @@ reaches the NPU side through a synchronizer, ``seg_tready`` can stay 1 for up to
 
 After a reset the NPU side handles the stream as follows.
 
-* After ``npu_rst_n`` the NPU is taken to restart at beat 0 of the first map of a set.
-  The next beat is a first beat.
+* After ``npu_rst_n`` alone the NPU sends the open set again, from beat 0 of its first
+  map. A set is open from the first beat of its first map taken on ``seg_*`` until the
+  last beat of its fourth whole map is taken. If no set is open, the NPU goes on with the
+  next set. The map that was cut by the reset does not count; its camera drops it when
+  its next map begins with a first beat.
+* The NPU side keeps a record of the cameras whose whole map of the open set it has taken
+  and kept. A map for a camera in that record is dropped whole, and still counts towards
+  the set. So after ``npu_rst_n`` alone each camera keeps the map of the open set that it
+  took first, whether it still holds it, is still receiving it, or has already used it in
+  pass two and released it, and a camera whose map was cut takes the resent one. The
+  record is cleared when a set's fourth whole map is taken, and by ``rst_n``.
 * After ``rst_n`` alone, while no map set was started (no beat taken since the last
   fourth map of a set, or since ``npu_rst_n``), the next beat is a first beat and nothing
   is discarded.
@@ -248,17 +261,19 @@ After a reset the NPU side handles the stream as follows.
   The first map of the next set is then taken normally. This keeps every camera's map of
   one frame together.
 
-``npu_rst_n`` must not be asserted alone from the pass packet that starts a frame's pass
-two until the last beat of that frame's fourth map has been taken on ``seg_*``. In that
-window a partition can already have ended pass two and released its camera's map, and
-the resent set would load that camera a second time, which stalls a later pass two.
-Assert ``rst_n`` with it instead, which starts the frame again.
+``npu_rst_n`` alone may be asserted at any point of a set and of a frame, with the
+outcome above. In release 1.0 (commit a1b4b20) it was not allowed from the pass packet
+that starts a frame's pass two until that frame's fourth map had been taken; that top
+flushed the queue on ``npu_rst_n`` and loaded a camera that had already used its map a
+second time (DR-18 in :doc:`design_review`).
 
 At power-up ``rst_n`` and ``npu_rst_n`` must both be asserted, because only ``npu_rst_n``
-clears the NPU side's set counter. When both resets overlap, in either order, the
-outcome is that of ``npu_rst_n``, with nothing discarded. The window in which
-``seg_tready`` can stay 1 after a reset is asserted applies to ``npu_rst_n`` as well, and
-beats taken in it count towards the set.
+clears the NPU side's set counter and only ``rst_n`` clears the record. When both resets
+overlap, in either order, the map queue is flushed, the record is cleared and nothing is
+discarded: the NPU sends the open set again, every map of it is taken, and the frame
+starts again. Two resets one after the other without overlap, in either order, end the
+same way. The window in which ``seg_tready`` can stay 1 after a reset is asserted applies
+to ``npu_rst_n`` as well; beats taken in it are delivered and count towards the set.
 
 A reset shorter than its minimum length has no specified outcome. Both clocks must run
 during ``rst_n`` and ``npu_rst_n``. ``rst_n`` is required after BIST and before functional
@@ -331,8 +346,9 @@ every cycle where it sees 1.
    * - ``map_unload``
      - in
      - 1
-     - One-cycle pulse that releases the loaded map (after ``npu_rst_n``). A map that is
-       being written is abandoned too, and beats up to the next first beat are dropped.
+     - One-cycle pulse that releases the loaded map. A map that is being written is
+       abandoned too, and beats up to the next first beat are dropped. The top of release
+       1.1 holds it at 0; release 1.0's top pulsed it after ``npu_rst_n``.
    * - ``bist_start``
      - in
      - 1
@@ -375,7 +391,8 @@ These are the places where requests meet on one address or resource, with the ou
   applied in stream order, so the cell holds the minimum depth of all of them, whatever
   their spacing in cycles and whichever of the four depths of a word they touch.
 * A map write and a pass-two read of the same map macro in one cycle: the read wins and
-  the write waits. This can only occur after ``map_unload``.
+  the write waits. This can only occur after ``map_unload``, which the top of release 1.1
+  never pulses.
 * A readout and later points: the readout reads the counts of every point ahead of it
   and of none behind it.
 * A histogram clear and a readout ahead of it: the readout completes first.

@@ -1,0 +1,154 @@
+ECO 1: ``npu_rst_n`` alone at any point of a frame
+=================================================
+
+Release 1.0 (commit a1b4b20) carries DR-18 of :doc:`../doc/design_review` as an integration
+rule: ``npu_rst_n`` must not be asserted alone from the pass packet that starts a frame's
+pass two until that frame's fourth map has been taken. A reset controller in the SoC has no
+view of that window. This ECO makes ``npu_rst_n`` alone legal at every point of a set and
+of a frame. It is made on release 1.0's routed top, the way a design is changed after its
+netlist has been handed over: ``rtl/`` and the release's flow scripts stay as they are, so
+that ``make`` still rebuilds release 1.0, and the change stands here as patches and as a
+scripted layout stage on release 1.0's databases.
+
+The partition does not change. It is placed four times, and every case below is served
+by a change at the top.
+
+Why release 1.0 fails
+---------------------
+
+On ``npu_rst_n`` alone the top flushed both sides of the map queue, pulsed ``map_unload``
+for every camera that had taken a whole map of the open set, and the NPU sent the set
+again. A camera that had already used its map of that set in pass two and released it at
+the end of pass two was then free, so it loaded the resent map a second time and ran a set
+ahead. The flush also threw away beats that the NPU had already seen taken on ``seg_*``:
+if the fourth map's last beat was still in the queue, the NPU could take the set as sent
+while the top had lost part of it.
+
+The behaviour after the ECO
+---------------------------
+
+The NPU side of the queue keeps a record, ``taken``, of the cameras whose whole map of the
+open set it has taken and kept. The record lives in the ``npu_clk`` domain, where the
+beats are taken, and is cleared when a set's fourth whole map is counted and by ``rst_n``.
+
+``npu_rst_n`` alone then does this:
+
+* The queue is not flushed. Every beat already taken on ``seg_*`` (including the up to
+  three beats of the reset window) is delivered, in order, as before the reset.
+* The map that was being sent is cut where it stood. Its beats go to its camera, which
+  does not count it (it has no last beat on beat 2,048) and drops it when that camera's
+  next map begins with a first beat.
+* The NPU sends the open set again from beat 0 of its first map. A set is open from the
+  first beat of its first map taken on ``seg_*`` until the last beat of its fourth whole
+  map has been taken; if none is open, the NPU goes on with the next set.
+* On the NPU side, a map whose camera is in ``taken`` is dropped whole. It still counts
+  towards the set, so the set ends after its fourth whole map as before.
+* ``map_unload`` is no longer pulsed. Every map-loaded flag, points, the histogram and the
+  configuration are kept.
+
+So each camera keeps the one map of the open set that it took first, whether it still
+holds it, is still receiving it from the queue, or has already used it in pass two and
+released it. A camera whose map was cut takes the resent one whole.
+
+``rst_n`` alone is unchanged (the queue is flushed, the rest of a started set is
+discarded on the NPU side, the partitions are cleared) and also clears ``taken``. When
+the two resets overlap, in either order, ``rst_n`` clears ``taken`` and flushes the queue,
+``npu_rst_n`` clears the discard, and the NPU sends the open set again, which is taken
+whole: the frame starts again, as in release 1.0. Two resets one after the other, with
+no overlap, give the same outcome as the two together, whichever comes first.
+
+A side effect, stated in :doc:`../doc/interface`: a second whole map for one camera within
+one set is dropped rather than stalling the queue. The NPU must still send one map per
+camera in a set; a stream that breaks this rule has no specified outcome.
+
+RTL change
+----------
+
+``eco/rtl.patch`` changes two files of the top.
+
+``bpu_map_npu``
+  Adds ``taken[3:0]``, set for the packet's camera when a whole map is taken and kept
+  (not discarded, not dropped), cleared by ``rst_n`` (its synchronized form in
+  ``npu_clk``) and when a set ends. A beat is dropped when ``taken`` holds its packet's
+  camera (the ``seg_tdest`` of a first beat, the packet's camera on later beats). A
+  dropped beat is not pushed, exactly as a discarded one. ``taken`` of a camera can only
+  rise on its own map's last beat, so the decision holds for a whole packet without a
+  register of its own.
+
+``bpu_map_dist``
+  The flush is started by ``rst_n`` alone. The record of delivered maps (the beat index,
+  the set count, the cameras of the set) and the ``map_unload`` pulse go, and
+  ``map_unload`` is held at 0. The distribution registers for ``map_unload`` in
+  ``arran_bpu`` stay and hold 0.
+
+Four registers are added, in ``npu_clk``, and 23 removed, in ``clk`` (the beat index and
+its overrun flag, the set count, the set's cameras, the NPU-flush flag and the four
+``map_unload`` registers).
+
+Model and bench change
+----------------------
+
+``eco/bench.patch`` changes the bench's NPU-side bookkeeping to the rule above: a whole map
+kept for a camera already in the open set's record is not given to the model, and
+``npu_rst_n`` alone no longer withdraws the open set's maps from the model. It removes the
+bench's refusal of ``npu_rst_n`` alone in the DR-18 window, and turns on the reset points of
+the ``mapsets`` run (``+npu_reset_points``), which the bench on ``main`` holds but does not
+run, so that release 1.0's failing line can be shown with the same steps. The model
+package itself (``model/arran_model_pkg.sv``) already takes maps one by one as the bench
+gives them, and needs no change.
+
+Layout method
+-------------
+
+The ECO is a make target on release 1.0's routed top, ``build/arran_bpu/final.odb``, with
+its own build folder ``build/arran_bpu_eco`` and one checkpoint a step:
+
+#. ``src``: a copy of ``rtl/``, ``model/`` and ``tb/`` with the patches applied.
+#. ``synth``: synthesis of the patched top with the release's script and settings.
+#. ``diff``: the netlist difference. Registers are matched by name. A register or
+   partition pin whose fan-in cone (back to registers, ports and macro pins) differs
+   between the release's synthesized netlist and the new one is a changed endpoint; a
+   register only in the new netlist is added, one only in the old is removed. The result
+   is a list of cells to remove and a cone of new cells, with every boundary net named by
+   the register, port or macro pin that drives it.
+#. ``edit``: on the routed database, the old cones' cells and the removed registers are
+   deleted, the removed scan flops are taken out of their chains by joining each one's
+   scan input to its successor, the new cells are created and connected, and each is put
+   into free sites at the centre of its pins. New registers take their clock from the
+   nearest leaf of their clock's tree and are added to the end of the chain of their clock
+   domain nearest to them. Every other cell, and the clock tree, is locked.
+#. ``place``: fill that overlaps a new cell is removed, incremental legalization moves the
+   new cells alone, and the gaps are filled again.
+#. ``route``: global routing of the changed nets alone (their old wires destroyed), then
+   detailed routing, then antenna repair.
+#. ``repair``: timing repair in the sign-off modes at the slow and fast corner on the
+   cells that the change touched, and routing of what it added.
+#. ``final``: GDS, netlist and the hand-off views, as for release 1.0's top.
+
+The timing paths and the layout picture are read after ``place``, before routing.
+
+Goals
+-----
+
+Set from this plan before the first run, in ``signoff/arran_bpu_eco.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - From the plan
+   * - ``cells_added``
+     - at most 150
+     - 4 registers and about 30 gates of the new logic, tie cells for ``map_unload``,
+       repair buffers, and the fill cells that close the gaps
+   * - ``cells_removed``
+     - at most 300
+     - 23 registers and about 90 gates of the old logic, and the fill cells that the new
+       cells replace
+   * - ``cells_moved``
+     - at most 10
+     - none is planned, since every cell but the new ones is locked
+   * - ``nets_rerouted``
+     - at most 1,000
+     - about 150 changed nets, and the neighbours that the router moves to make room
