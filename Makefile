@@ -256,6 +256,8 @@ include flow/flat_timing.mk
 include flow/bist_ir.mk
 include flow/descriptions.mk
 include tools/bist_cycles.mk
+include eco/eco.mk
+include tools/eco.mk
 
 # Scan and BIST descriptions and the TAP map, beside each level's views
 # They need both final netlists, so they follow the top's layout.
