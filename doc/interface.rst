@@ -226,7 +226,7 @@ Resets
    * - ``npu_rst_n``
      - 16 cycles of ``npu_clk`` (20 ns), with ``clk`` and ``npu_clk`` running
      - Cuts the map that was being sent. Every beat already taken on ``seg_*`` stays in
-       the map queue and is delivered. Keeps the record of the cameras whose whole map of
+       the map queue and is delivered, except beats of a map that the NPU side drops. Keeps the record of the cameras whose whole map of
        the open set was taken, every map-loaded flag, points, the histogram and the
        configuration.
    * - ``tap_trst_n``
@@ -267,13 +267,17 @@ that starts a frame's pass two until that frame's fourth map had been taken; tha
 flushed the queue on ``npu_rst_n`` and loaded a camera that had already used its map a
 second time (DR-18 in :doc:`design_review`).
 
-At power-up ``rst_n`` and ``npu_rst_n`` must both be asserted, because only ``npu_rst_n``
-clears the NPU side's set counter and only ``rst_n`` clears the record. When both resets
-overlap, in either order, the map queue is flushed, the record is cleared and nothing is
-discarded: the NPU sends the open set again, every map of it is taken, and the frame
-starts again. Two resets one after the other without overlap, in either order, end the
-same way. The window in which ``seg_tready`` can stay 1 after a reset is asserted applies
-to ``npu_rst_n`` as well; beats taken in it are delivered and count towards the set.
+At power-up and after scan, ``rst_n`` and ``npu_rst_n`` must both be asserted, because only
+``npu_rst_n`` clears the NPU side's set counter and only ``rst_n`` clears the record, and
+scan leaves both at any value. The two resets overlap when both are asserted together for
+at least four ``npu_clk`` cycles, in either order. Then the map queue is flushed, the record
+is cleared and nothing is discarded: the NPU sends the open set again, every map of it is
+taken, and the frame starts again. Resets that do not overlap act one after the other, each
+as described above for it alone, on the beats taken on ``seg_*`` between them. For example,
+``npu_rst_n`` alone, one beat of the resent set, and then ``rst_n`` alone discard the rest
+of that set. The window in which ``seg_tready`` can stay 1 after a reset is asserted
+applies to ``npu_rst_n`` as well, and beats taken in it are delivered and count towards
+the set.
 
 A reset shorter than its minimum length has no specified outcome. Both clocks must run
 during ``rst_n`` and ``npu_rst_n``. ``rst_n`` is required after BIST and before functional

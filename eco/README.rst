@@ -79,11 +79,42 @@ RTL change
   The flush is started by ``rst_n`` alone. The record of delivered maps (the beat index,
   the set count, the cameras of the set) and the ``map_unload`` pulse go, and
   ``map_unload`` is held at 0. The distribution registers for ``map_unload`` in
-  ``arran_bpu`` stay and hold 0.
+  ``arran_bpu`` stay, and synthesis ties their inputs low.
 
-Four registers are added, in ``npu_clk``, and 23 removed, in ``clk`` (the beat index and
-its overrun flag, the set count, the set's cameras, the NPU-flush flag and the four
-``map_unload`` registers).
+The end of a set clears ``taken`` even when the set's fourth map is itself kept, so no
+camera is carried into the next set.
+
+Four registers are added, in ``npu_clk``, and 25 removed, in ``clk``: the beat index and
+its overrun flag, the set count, the set's cameras, the NPU-flush flag, the four
+``map_unload`` registers of ``bpu_map_dist``, and the two-flop synchronizer of
+``npu_rst_n`` into ``clk``, which nothing reads any more.
+
+What ``npu_rst_n`` still resets
+-------------------------------
+
+Beats that were taken must survive ``npu_rst_n``, so nothing on the write side of the
+queue may be cleared by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``npu_clk`` registers of the queue
+     - Cleared by
+   * - Ingress register (``push``, ``write_word``)
+     - nothing; ``push`` falls a cycle after ``seg_tready`` does
+   * - Write pointer and its Gray copy, FIFO storage
+     - the flush that ``rst_n`` starts (``write_clear``)
+   * - Synchronized read pointer, flush request synchronizer, ``flush_ack``
+     - nothing; they follow the clock side
+   * - ``stream_ready``
+     - either reset, through its input term
+   * - Packet state (``mid_map``, beat index, overrun), set counter, ``set_open``, discard
+     - ``npu_rst_n``
+   * - ``taken``
+     - ``rst_n``, and the end of a set
+
+The flush handshake needs only ``npu_clk`` to run, so a flush that ``rst_n`` starts also
+completes while ``npu_rst_n`` is asserted.
 
 Model and bench change
 ----------------------
@@ -105,25 +136,32 @@ its own build folder ``build/arran_bpu_eco`` and one checkpoint a step:
 
 #. ``src``: a copy of ``rtl/``, ``model/`` and ``tb/`` with the patches applied.
 #. ``synth``: synthesis of the patched top with the release's script and settings.
-#. ``diff``: the netlist difference. Registers are matched by name. A register or
-   partition pin whose fan-in cone (back to registers, ports and macro pins) differs
-   between the release's synthesized netlist and the new one is a changed endpoint; a
-   register only in the new netlist is added, one only in the old is removed. The result
-   is a list of cells to remove and a cone of new cells, with every boundary net named by
-   the register, port or macro pin that drives it.
-#. ``edit``: on the routed database, the old cones' cells and the removed registers are
-   deleted, the removed scan flops are taken out of their chains by joining each one's
-   scan input to its successor, the new cells are created and connected, and each is put
-   into free sites at the centre of its pins. New registers take their clock from the
-   nearest leaf of their clock's tree and are added to the end of the chain of their clock
-   domain nearest to them. Every other cell, and the clock tree, is locked.
-#. ``place``: fill that overlaps a new cell is removed, incremental legalization moves the
-   new cells alone, and the gaps are filled again.
-#. ``route``: global routing of the changed nets alone (their old wires destroyed), then
-   detailed routing, then antenna repair.
-#. ``repair``: timing repair in the sign-off modes at the slow and fast corner on the
-   cells that the change touched, and routing of what it added.
-#. ``final``: GDS, netlist and the hand-off views, as for release 1.0's top.
+#. ``diff``: the netlist difference. Registers, macros and ports are matched by name. An
+   endpoint (a register or macro input, or an output port) is changed when its fan-in
+   cone, evaluated back to registers, macros and ports on 4,096 random patterns that both
+   netlists share, gives other values. Synthesis rebuilds unchanged logic in other shapes
+   from run to run, so a cone's structure alone says nothing. A register only in the new
+   netlist is added, one only in the old is removed. The changed cones are built from the
+   new netlist's cells, except that a cell whose cone matches an old cell's exactly, by
+   function of each cell and ignoring buffers, inverter pairs, drive strength and
+   threshold flavour, is taken from the routed layout where that old cell still stands.
+   Patterns can miss a difference that only rare values show, so the final netlist is
+   proved against the patched RTL by the sign-off equivalence checks.
+#. ``edit``: on the routed database, the fill is taken out, the new cells are created and
+   connected, the changed endpoints are moved to the new cones, the removed scan flops are
+   taken out of their chains by giving each one's scan input to its successor, and the new
+   registers take their clock and scan enable from the register of the same clock that the
+   difference names beside them and follow it in its scan chain, so that no chain gains a
+   change of clock domain. The removed registers go, and so does every cell of the old
+   cones that drives nothing any more. Each new cell is set at the centre of the cells it
+   connects to, and legalized with every other cell locked. The nets whose pins changed
+   lose their wires and are routed again, globally and in detail, alone.
+#. ``repair``: the release's timing ECO stage (``flow/eco.tcl``) in the sign-off modes at
+   the slow and fast corner. It changes only what misses and routes what it changed.
+#. ``final``: the release's final stage (``flow/final.tcl``): fill, checks, the final
+   database, netlist and extraction. The fill cells are named by row and site, so fill
+   that did not move keeps its name, and only the gaps around changed cells differ.
+#. ``gds``, and the scan description of the new chains, which ``edit`` writes.
 
 The timing paths and the layout picture are read after ``place``, before routing.
 
