@@ -2,7 +2,7 @@
 
 eco_level := arran_bpu_eco
 eco_dir := build/$(eco_level)
-eco_patches := eco/rtl.patch
+eco_patches := eco/rtl.patch eco/bench.patch
 eco_sources := $(shell find rtl model tb -type f)
 eco_start := build/$(TOP)/final.odb
 eco_partition_views := $(foreach role,slow typical fast,build/$(PARTITION)/handoff/$(PARTITION)_$(role).lib) \

@@ -590,8 +590,38 @@ sources.VSS = [
 [frozen]
 start = "build/arran_bpu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "fill is taken out under the new cells and put back into the gaps that removed cells leave"
+# The 25 registers that the change removes, then the cells of their cones and of the old
+# cones of the changed registers that drive nothing after it, as make eco-edit removes them.
+except = [
+    "u_map_path.u_dist.beat_index*",
+    "u_map_path.u_dist.map_count*",
+    "u_map_path.u_dist.map_unload*",
+    "u_map_path.u_dist.npu_flush*",
+    "u_map_path.u_dist.overrun*",
+    "u_map_path.u_dist.set_cameras*",
+    "u_reset_ctrl.u_npu_rst_core_sync.*",
+    "_34029_", "_34030_", "_34031_", "_34032_", "_34033_", "_34034_", "_34035_", "_34037_",
+    "_34038_", "_34039_", "_34091_", "_34092_", "_34093_", "_45385_", "_45387_", "_45388_",
+    "_45389_", "_45390_", "_45394_", "_45450_", "_45451_", "_45452_", "_45453_", "_45454_",
+    "_45455_", "_45456_", "_45457_", "_45458_", "_45459_", "_45460_", "_45461_", "_45462_",
+    "_45463_", "_45464_", "_45465_", "_45466_", "_45467_", "_45468_", "_45469_", "_45471_",
+    "_45472_", "_45473_", "_45474_", "_45475_", "_45476_", "_45477_", "_45478_", "_45479_",
+    "_45480_", "_45481_", "_45482_", "_45483_", "_45674_", "_45675_", "_45676_", "_45677_",
+    "_47313_", "_47314_", "_47315_", "_47316_", "_47317_", "_47318_", "_47319_", "_47320_",
+    "_47321_", "_47322_", "_47323_", "_47324_", "_47325_", "_47326_", "_47327_", "_47328_",
+    "_47329_", "_47330_", "_47331_", "_47332_", "_47333_", "_47334_", "_47335_", "_47336_",
+    "_47337_", "_47338_", "_47339_", "_47340_", "_47341_", "_47342_", "_47343_", "_47344_",
+    "_47345_", "_47346_", "_47347_", "_47348_", "_47349_", "_47350_", "_47351_", "_47352_",
+    "_47353_", "_47354_", "_47355_", "_47356_", "_47392_", "_47396_", "_47402_", "_47405_",
+    "_47415_", "_47416_", "_47417_", "_47420_", "_47421_", "_47422_", "_47423_", "_47424_",
+    "_47425_", "_47426_", "_47427_", "_47428_", "_47429_", "_47430_", "_47431_", "_47432_",
+    "_47433_", "_47631_", "_47632_", "_47635_", "_47636_", "hold11834", "load_slew10269",
+    "load_slew7171", "load_slew7369", "load_slew7370", "load_slew7715", "load_slew8078",
+    "load_slew8766", "load_slew9102", "load_slew9103", "load_slew9132", "load_slew9226",
+    "load_slew9264", "rebuffer2210", "rebuffer2211", "rebuffer2214", "rebuffer247", "rebuffer3529",
+    "rebuffer3679", "rebuffer3682", "rebuffer4591",
+]
+reason = "the registers and logic that the ECO's patch removes (eco/README.rst), and the cells of the old cones left without a load"
 
 # Goals, set from the plan in eco/README.rst before the first run
 [[goal]]
