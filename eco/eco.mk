@@ -8,7 +8,7 @@ eco_start := build/$(TOP)/final.odb
 eco_partition_views := $(foreach role,slow typical fast,build/$(PARTITION)/handoff/$(PARTITION)_$(role).lib) \
 	build/$(PARTITION)/handoff/$(PARTITION).lef
 
-.PHONY: eco-src eco-synth eco-diff eco-edit eco-repair eco-final eco-gds
+.PHONY: eco-src eco-synth eco-diff eco-edit eco-repair eco-final eco-gds eco-scan-sim
 
 # Patched copy of the RTL, model and bench
 eco-src: $(eco_dir)/src/patched
@@ -40,7 +40,7 @@ eco_env = LEVEL=$(eco_level) LEVEL_DIR=$(eco_dir) FLOW_DIR=flow FLOW_SDC=constra
 eco_stage_scripts = flow/setup.tcl flow/settings/$(TOP).tcl flow/settings/$(eco_level).tcl flow/corners.tcl
 
 eco-edit: $(eco_dir)/droute.odb
-$(eco_dir)/droute.odb: $(eco_start) $(eco_dir)/diff/patch.json eco/edit.tcl build/$(TOP)/$(TOP).scan \
+$(eco_dir)/droute.odb $(eco_dir)/$(eco_level).scan: $(eco_start) $(eco_dir)/diff/patch.json eco/edit.tcl build/$(TOP)/$(TOP).scan \
 		$(eco_stage_scripts) $(eco_partition_views)
 	mkdir -p $(eco_dir)/edit
 	$(eco_env) ECO_START=$(eco_start) ECO_PATCH=$(eco_dir)/diff/patch.tcl ECO_SCAN=build/$(TOP)/$(TOP).scan \

@@ -264,7 +264,7 @@ foreach register [dict get $patch added_registers] {
     dict lappend twins [dict get $register clock_like] [dict get $register name]
 }
 set description [open $level_dir/$level.scan w]
-puts $description "level $level"
+puts $description "level [$block getName]"
 foreach chain $chains {
     lassign $chain number scan_in scan_out members
     set kept {}
