@@ -11,3 +11,21 @@ $(eco_dir)/synth/netlist.v: $(eco_dir)/design.json tools/synth.tcl constraints/$
 	THREADS=$(SYNTH_THREADS) TMPDIR=/tmp $(SYNTH) tools/synth.tcl > $(eco_dir)/synth/synth.log 2>&1 \
 		|| { tail -20 $(eco_dir)/synth/synth.log; exit 1; }
 	cat $(eco_dir)/synth/counts.rpt
+
+# Scan shift simulation of the ECO'd top, with the partition's netlist in all four copies
+$(eco_dir)/scan_sim/netlist.v: $(eco_dir)/final.v
+	mkdir -p $(@D)
+	sed -E -e '/^ *(FILLER|FILLERxp5|TAPCELL|DECAP[A-Za-z0-9]*)_ASAP7_75t_(L|R|SL) /d' \
+		-e 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $< > $@.tmp
+	mv $@.tmp $@
+
+eco-scan-sim: $(eco_dir)/scan_sim/result.log
+$(eco_dir)/scan_sim/result.log: $(eco_dir)/scan_sim/netlist.v build/$(PARTITION)/scan_sim/netlist.v \
+		$(eco_dir)/$(eco_level).scan build/$(PARTITION)/$(PARTITION).scan $(scan_bench) tests/scan/$(TOP)_scan_tb.sv \
+		$(scan_macro_models)
+	$(call scan_run,build/$(PARTITION)/scan_sim/netlist.v $<,$(TOP),\
+		+scan_file=$(eco_dir)/$(eco_level).scan +partition_scan_file=build/$(PARTITION)/$(PARTITION).scan,$@.tmp) \
+		|| { grep -v -i warning $@.tmp | tail -40; exit 1; }
+	grep -q "^SCAN SHIFT PASS" $@.tmp
+	mv $@.tmp $@
+	grep "^SCAN" $@
