@@ -71,3 +71,12 @@ $(eco_dir)/final.gds: $(eco_dir)/final.def flow/gds.py
 		GDS_ALLOW_EMPTY='^fake(ram|regfile)_' $(PYTHON_EXE) flow/gds.py $< $@ > $(eco_dir)/final/gds.log 2>&1 \
 		|| { tail -20 $(eco_dir)/final/gds.log; exit 1; }
 	tail -1 $(eco_dir)/final/gds.log
+
+# Map of the changed cells over the whole die and around the map queue
+.PHONY: eco-picture
+eco-picture: $(eco_dir)/final.def
+	EXTRA_LEFS=build/$(PARTITION)/handoff/$(PARTITION).lef python3 eco/change_map.py \
+		build/$(TOP)/final.def $(eco_dir)/final.def $(eco_dir)/changes.png --width 900
+	EXTRA_LEFS=build/$(PARTITION)/handoff/$(PARTITION).lef python3 eco/change_map.py \
+		build/$(TOP)/final.def $(eco_dir)/final.def $(eco_dir)/changes_map_queue.png --width 900 \
+		--area 350 200 450 240
