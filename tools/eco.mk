@@ -29,3 +29,20 @@ $(eco_dir)/scan_sim/result.log: $(eco_dir)/scan_sim/netlist.v build/$(PARTITION)
 	grep -q "^SCAN SHIFT PASS" $@.tmp
 	mv $@.tmp $@
 	grep "^SCAN" $@
+
+# Own probes on the patched RTL: latency, the four-state reset check and the map-unload probe
+eco_probe_files = $(shell test -f $(eco_dir)/design.json && python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(eco_dir)/design.json) \
+	tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv $(wildcard tb/cells/*.sv)
+eco_probes = $(foreach probe,latency reset_x map_unload,$(eco_dir)/probes/$(probe).log)
+
+# Each probe ends with its name in capitals and PASS, such as RESET X PASS.
+$(eco_probes): $(eco_dir)/probes/%.log: $(eco_dir)/design.json $(eco_dir)/src/patched
+	mkdir -p $(@D)
+	$(SIM) sim $(eco_probe_files) $(eco_dir)/src/tests/probes/$*_probe.sv --top $*_probe --seed 1 > $@.tmp 2>&1 \
+		|| { grep -v -i warning $@.tmp | tail -5; exit 1; }
+	grep -q "$$(echo $* | tr 'a-z_' 'A-Z ') PASS" $@.tmp
+	mv $@.tmp $@
+	grep -h "PASS\|latency_cycles" $@
+
+.PHONY: eco-probes
+eco-probes: $(eco_probes)
