@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and
 the plan, again later on the map-set rules, and once more after RTL freeze on the changes
-made since the first review (DR-18 to DR-21). Each row is a case that failed on the
+made since the first review (DR-18 to DR-21), and once more on the plan of ECO 1 (DR-22 to
+DR-27), which changes the released top (``eco/README.rst``). Each row is a case that failed on the
 plan as it then stood, the fix now in :doc:`specification` and :doc:`interface`, and the
 bench run or flow run that shows the fix holds. Bench runs are named by their plusargs
 (``tb/README.rst`` lists them).
@@ -147,19 +148,24 @@ bench run or flow run that shows the fix holds. Bench runs are named by their pl
      - Maps are reset by set. After ``rst_n`` alone the rest of a started set is
        discarded. After ``npu_rst_n`` alone the top releases every camera loaded from the
        unfinished set (new partition input ``map_unload``) and the NPU resends the set.
+       ECO 1 replaces the release by the record of DR-18 and holds ``map_unload`` at 0.
      - ``+test=mapsets``: each reset alone part-way through a set, then pass two.
    * - DR-18
      - ``npu_rst_n`` alone after partitions 0 to 2 had ended a short pass two on maps of a
        set whose fourth map was still in flight. Those cameras were free, so the resent set
        loaded them a second time, and the next frame's pass two stalled.
      - serious
-     - Integration rule (:doc:`interface`, "Resets"): ``npu_rst_n`` alone is not allowed
-       from the pass packet that starts a frame's pass two until that frame's fourth map
-       has been taken. In that window both resets are asserted, which starts the frame
-       again. The RTL is unchanged, so the rule stands as a limitation.
-     - ``+test=mapsets``: both resets in that window, the set resent and a whole frame
-       checked. The bench fails with "bench sequencing" on ``npu_rst_n`` alone in the
-       window (``+npu_reset_alone`` shows it).
+     - Release 1.0 carried it as an integration rule: no ``npu_rst_n`` alone from the pass
+       packet that starts a frame's pass two until that frame's fourth map was taken. ECO 1
+       fixes it in the top: ``npu_rst_n`` no longer flushes the map queue, and the NPU
+       side keeps a record of the cameras with a whole map of the open set and drops their
+       maps in the resent set, so each camera keeps the map it took first
+       (:doc:`interface`, "Resets").
+     - ``+test=mapsets`` with ``+npu_reset_points`` (ECO bench): ``npu_rst_n`` alone right
+       after the pass packet that starts pass two, in this case, in the middle of a fourth
+       map, and at each ``npu_clk`` cycle of the last beat's crossing, each followed by the
+       resent set and two whole frames. Release 1.0 fails points a to d0
+       (``runs/010-eco.rst``).
    * - DR-19
      - A pass two without points ended before camera 3's map had arrived. The late map then
        served the next frame, so camera 3 ran a frame behind, or the next pass two stalled
@@ -187,13 +193,64 @@ bench run or flow run that shows the fix holds. Bench runs are named by their pl
        written, and beats up to the next first beat are dropped.
      - ``make probes``: ``tests/probes/map_unload_probe.sv`` forces ``map_unload`` at beat
        1,000 and checks that only the next map loads, with all 8,192 pixels.
+   * - DR-22
+     - The ECO's plan did not say which registers of the queue's write side ``npu_rst_n``
+       still resets. Any of the ingress register, the write pointer or the synchronized
+       read pointer cleared by it would lose a taken beat or replay old ones.
+     - serious
+     - ``eco/README.rst``, "What npu_rst_n still resets": only the packet state, the set
+       counter and the discard. The write side is cleared only by the flush that
+       ``rst_n`` starts.
+     - ``+test=mapsets +npu_reset_points``: points d-2 to d8 assert ``npu_rst_n`` around the
+       last beat of a set, from before it is offered until it has reached its partition.
+   * - DR-23
+     - The interface called resets that follow each other "the same as overlapping".
+       ``npu_rst_n`` alone, one beat of the resent set, then ``rst_n`` alone, discards the
+       rest of that set instead.
+     - minor
+     - :doc:`interface`, "Resets": overlap means both asserted together for four
+       ``npu_clk`` cycles; resets that do not overlap act one after the other on the beats
+       taken between them.
+     - Not covered by a bench step. Every run asserts the two resets either together or
+       far apart.
+   * - DR-24
+     - Setting and clearing the record on one beat (a kept fourth map) had no stated
+       priority. If setting won, a camera was carried into the next set and lost its map.
+     - minor
+     - The end of a set clears the record, whether its fourth map is kept or dropped
+       (``eco/README.rst``, "RTL change").
+     - Every ``mapsets`` reset point ends sets with a kept fourth map and checks the next
+       two frames whole.
+   * - DR-25
+     - After scan the record and the set counter hold any value. ``rst_n`` alone or
+       ``npu_rst_n`` alone then drops or discards maps of the first set.
+     - minor
+     - :doc:`interface`, "Resets": both resets after scan, as at power-up.
+     - ``make eco-probes``: the four-state reset check, from unknown registers through both
+       resets, passes on the patched RTL. No bench run shifts scan before a reset.
+   * - DR-26
+     - The plan said the ``map_unload`` registers would stay and counted 23 removed
+       registers. Synthesis also removes the ``npu_rst_n`` synchronizer into ``clk``, and
+       appending new flops to a chain's end could cross a clock domain.
+     - minor
+     - 25 registers are removed. The new flops follow a register of their own clock in its
+       chain, so no lockup latch is needed.
+     - ``make eco-scan-sim``: all 32 chains of the ECO'd top shift, with the new
+       description. The difference's counts are in ``runs/010-eco.rst``.
+   * - DR-27
+     - DR-17's fix, the note that a restarted set finds its cameras free, and DR-18's
+       integration rule contradicted the ECO'd top.
+     - minor
+     - This table, :doc:`interface` and :doc:`integration` state both releases' rules.
+     - Reading of the documents only.
 
 Changes to the plan
 -------------------
 
 DR-17 adds the partition input ``map_unload`` and a set counter on each side of the map
 queue. The change was checked against the same cases before it was written into
-:doc:`interface`: a set restarted after ``npu_rst_n`` finds every camera of that set free,
+:doc:`interface`: a set restarted after ``npu_rst_n`` finds every camera of that set free
+(release 1.0; after ECO 1 the cameras keep their maps and the resent ones are dropped),
 and a set cut by ``rst_n`` alone is dropped whole, so each frame's four maps still come
 from one set. A map write that meets a pass-two read after ``map_unload`` waits for the
 read (:doc:`interface`, "Ordering and shared resources").

@@ -34,9 +34,12 @@ At power-up, assert ``rst_n`` and ``npu_rst_n`` together with both clocks runnin
 ``tap_trst_n`` too if the TAP is used. ``tap_tck`` may stay stopped, since ``rst_n``
 alone leaves the block in functional mode. After ``rst_n`` is released the block clears
 its z-buffers and histogram, and ``pt_tready`` rises within 300 cycles. Wait for it
-before the first packet. ``npu_rst_n`` alone must not be asserted while a frame's pass
-two runs on a set of maps that is not yet complete (:doc:`interface`, "Resets"). Assert
-``rst_n`` with it in that window.
+before the first packet. After scan, assert both resets again, as at power-up.
+
+``npu_rst_n`` alone may be asserted at any point of a frame on the top after ECO 1
+(``eco/README.rst``), and the NPU then sends the open set again (:doc:`interface`,
+"Resets"). The top of release 1.0 does not allow it while a frame's pass two runs on a set
+of maps that is not yet complete, and needs ``rst_n`` with it in that window.
 
 A typical frame is sent as follows.
 
@@ -307,7 +310,8 @@ high during scan, since the synchronized resets are loaded through the chains. I
 ``test_mode`` the ``npu_clk`` flops are clocked from ``clk``. ``scan_out`` is 0 outside
 ``test_mode``. There are 32 chains, 6 in each partition on ``scan_in[6k+5:6k]`` and
 ``scan_out[6k+5:6k]`` for ``u_cam<k>``, of 1,299 to 1,300 flops, and 8 at the top on bits
-31:24, of 811 to 812 flops. Each level's scan description (``LEVEL.scan``) lists every
+31:24, of 811 to 812 flops (794 to 812 on the top after ECO 1, which removed 25 flops and
+added 4). Each level's scan description (``LEVEL.scan``) lists every
 chain's ports, length and flops in shift order with their clocks, and each lockup latch
 where a chain passes between ``npu_clk`` and ``clk`` flops. The scan shift simulation reads
 the same files. Its first line names the level. Then each chain has a line

@@ -548,3 +548,8 @@ an RTL change needs a reason from a report, a review or a failing test, and the 
 recorded in ``runs/`` with the change. One change has been made since, at commit 1f4fdc0:
 the pass packet that ends pass two waits for the camera's map (DR-19 in
 :doc:`design_review`, ``runs/007-outline.rst``).
+
+Release 1.0 (commit a1b4b20) was signed off on that RTL. ECO 1 then changes the released
+top without changing ``rtl/``: its patch (``eco/rtl.patch``) makes ``npu_rst_n`` alone legal
+at every point of a frame (DR-18, ``eco/README.rst``), and a scripted layout ECO applies it
+to release 1.0's routed top (``runs/010-eco.rst``). The partition is unchanged.
