@@ -74,3 +74,40 @@ partition draw 4 still fails, at 25 of 30 (16 of 20 in control): ``v_2[16]``,
 listed reason. That draw stays a listed miss. The top's default draw passes on the merged
 bench (27 of 30, 17 of 20, the six survivors already listed). Its draws 2 to 4 and a
 release run on the merged bench were not run before this record was written.
+
+Draws on the merged bench
+-------------------------
+
+Later, on the bench of commit b1a4ff4 (the merged bench; ``tb/`` as at 524f58c) and the same
+build, we ran the top's draws 2 to 4, the gate-level runs of both levels with the widened
+``bist_fault``, and the partition's draw 4 again after its last two survivors had been
+worked through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Top mutants, draw 2
+     - PASS, 28 of 30 and 19 of 20
+   * - Top mutants, draw 3
+     - PASS, 30 of 30 (one more proved equivalent) and 18 of 20
+   * - Top mutants, draw 4
+     - PASS, 29 of 30 and 19 of 20
+   * - Partition mutants, draw 4
+     - **FAIL, 25 of 30** (85% needed), 16 of 20
+   * - ``gatesim``, default draw, top
+     - PASS, 24 of 24 (every run, ``bist_fault`` with stuck bits in every macro included,
+       on the synthesized and the final netlist)
+   * - ``gatesim``, default draw, partition
+     - PASS, 24 of 24
+
+The partition's draw 4 keeps the same nine survivors. Each now stands in ``tb/README.rst``
+with the reason no port shows it: ``write_taken`` in ``write_select[5]``, ``v_2[16]``,
+``input_type[3]``, ``finish[1]``, ``s1_depth[10]`` in the near-range compare (proved
+equivalent in two parts), ``bist_done | finish[2]``, ``element[2]``, the ``clear_state``
+fall-back while a clear's marker waits, and ``beat_index[0]`` in ``write_valid``. The five
+survivors among the 30 are all listed as changes that no port shows, one of them proved
+equivalent, so no bench step was added for them. The draw stays a listed miss at 25 of 30.
+The default draw, which sign-off judges, passes at both levels.
+
