@@ -116,17 +116,26 @@ queue may be cleared by it.
 The flush handshake needs only ``npu_clk`` to run, so a flush that ``rst_n`` starts also
 completes while ``npu_rst_n`` is asserted.
 
-Model and bench change
-----------------------
+Model, bench and probe change
+-----------------------------
 
 ``eco/bench.patch`` changes the bench's NPU-side bookkeeping to the rule above: a whole map
-kept for a camera already in the open set's record is not given to the model, and
-``npu_rst_n`` alone no longer withdraws the open set's maps from the model. It removes the
-bench's refusal of ``npu_rst_n`` alone in the DR-18 window, and turns on the reset points of
-the ``mapsets`` run (``+npu_reset_points``), which the bench on ``main`` holds but does not
-run, so that release 1.0's failing line can be shown with the same steps. The model
-package itself (``model/arran_model_pkg.sv``) already takes maps one by one as the bench
-gives them, and needs no change.
+kept for a camera already in the open set's record counts towards the set but is not given
+to the model, ``npu_rst_n`` alone no longer withdraws the open set's maps from the model,
+and the refusal of ``npu_rst_n`` alone in the DR-18 window goes. It adds reset points to the
+``mapsets`` run under ``+npu_reset_points`` (``+npu_reset_points=NAME`` runs one), which the
+ECO's run list turns on: right after the pass packet that starts pass two, the DR-18 case,
+the middle of a fourth map, and each ``npu_clk`` cycle around a set's last beat and its
+crossing into ``clk``. Each is followed by the resent set, with other images so that the
+readouts show which copy each camera used, and two whole frames. The model package
+(``model/arran_model_pkg.sv``) takes maps one by one as the bench gives them and needs no
+change.
+
+``eco/probes.patch`` gives the map-unload probe a stream that keeps the one-map-per-camera
+rule, since the ECO'd top drops a second map for one camera within a set.
+
+``eco/design.py`` writes the ECO's design description: the release's, with the patched
+files taken from the copy and ``+npu_reset_points`` added to the ``mapsets`` run.
 
 Layout method
 -------------

@@ -82,3 +82,34 @@ eco-picture: $(eco_dir)/final.def
 	EXTRA_LEFS=build/$(PARTITION)/handoff/$(PARTITION).lef python3 eco/change_map.py \
 		build/$(TOP)/final.def $(eco_dir)/final.def $(eco_dir)/changes_map_queue.png --width 900 \
 		--area 350 200 450 240
+
+# Flat timing of the ECO'd top with the partitions, every mode at SS and FF, on the
+# parasitics of the ECO's sign-off run and the partition's
+ECO_FLAT_TOP_RUN ?= build/signoff/$(eco_level)
+eco_flat_dir = $(eco_dir)/flat
+
+$(eco_flat_dir)/$(TOP).v: $(eco_dir)/final.v
+	mkdir -p $(@D)
+	grep -vE '^ +(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* +[^ ]+ +\(\);$$' $< > $@
+
+.PHONY: eco-flat-timing
+eco-flat-timing: $(eco_flat_dir)/$(TOP).v $(flat_dir)/$(PARTITION).v flow/flat_timing.tcl
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+		for mode in $(FLAT_MODES); do \
+			out=$(eco_flat_dir)/$$corner/$$mode; \
+			mkdir -p $$out; rm -f $$out/summary.txt; \
+			FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_MACROS="$(flat_macros)" \
+				FLAT_TOP_NETLIST=$(eco_flat_dir)/$(TOP).v FLAT_PARTITION_NETLIST=$(flat_dir)/$(PARTITION).v \
+				FLAT_TOP_RUN=$(ECO_FLAT_TOP_RUN) FLAT_TOP_DEF=$(eco_dir)/final.def \
+				FLAT_PARTITION_RUN=$(FLAT_PARTITION_RUN) FLAT_PARTITION_DEF=build/$(PARTITION)/final.def \
+				FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=constraints/$(TOP)/$$mode.sdc FLAT_OUT=$$out \
+				$(PNR) flow/flat_timing.tcl > $$out/flat_timing.log 2>&1 \
+				|| { status=1; grep -h "^FLAT TIMING" $$out/flat_timing.log || tail -5 $$out/flat_timing.log; }; \
+			test -s $$out/summary.txt || { status=1; echo "no summary of $$mode at $$corner"; }; \
+		done; \
+	done; \
+	cat $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eco_flat_dir)/$(corner)/$(mode)/summary.txt)) \
+		> $(eco_flat_dir)/summary.rpt 2>/dev/null; \
+	cat $(eco_flat_dir)/summary.rpt; \
+	test $$status -eq 0 && echo "FLAT TIMING PASSED" || { echo "FLAT TIMING FAILED"; exit 1; }

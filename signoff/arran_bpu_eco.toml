@@ -584,6 +584,41 @@ sources.VSS = [
     ["M9", 528.62, 367], ["M9", 528.62, 371], ["M9", 532.94, 367], ["M9", 532.94, 371],
 ]
 
+# Faults of the own checks on the ECO'd top
+# The probes run on the patched copy of the RTL, which a copy of the project rebuilds from
+# its own rtl/ and tests/probes/, so the release's planted faults serve here too.
+[[fault]]
+name = "eco_latency_bound"
+patch = "tests/cases/fault_latency_bound.patch"
+command = "make eco-probes"
+says = "LATENCY FAIL: 31 cycles, limit 30"
+release = true
+
+[[fault]]
+name = "eco_reset_clock_stopped"
+patch = "tests/cases/fault_reset_clock_stopped.patch"
+command = "make eco-probes"
+says = "RESET X FAIL: 200 of 200 cycles with an unknown control"
+release = true
+
+[[fault]]
+name = "eco_map_unload_held"
+patch = "tests/cases/fault_map_unload_held.patch"
+command = "make eco-probes"
+says = "before the last beat of the second map"
+release = true
+
+# A copy for a fault holds no layout databases, so make takes the routed netlists and the
+# scan description as they are (-o).
+[[fault]]
+name = "eco_scan_swapped_inputs"
+build = "sh tests/cases/fault_swap_scan_inputs.sh arran_bpu_eco"
+command = "make -o build/arran_cam/final.v -o build/arran_bpu_eco/final.v -o build/arran_bpu_eco/arran_bpu_eco.scan eco-scan-sim THREADS=2"
+says = "SCAN: chain arran_bpu.1 scan_out[25] at cycle"
+needs = ["build/arran_cam/scan_sim/netlist.v", "build/arran_bpu_eco/scan_sim/netlist.v",
+         "build/arran_cam/arran_cam.scan", "build/arran_bpu_eco/arran_bpu_eco.scan"]
+release = true
+
 # ECO
 # The start is release 1.0's routed top. Ports, pins and outline stay as released, and no
 # cell of the start moves. The clock tree gains the four new registers of the NPU side.

@@ -1,0 +1,140 @@
+010: ECO 1, npu_rst_n alone at any point of a frame
+===================================================
+
+Release 1.0 (commit a1b4b20) allowed ``npu_rst_n`` alone only outside a window that an SoC
+reset controller cannot see (DR-18). ECO 1 removes the window. Its plan, its RTL, bench and
+probe patches and its scripted layout flow are in ``eco/``; the behaviour is specified in
+``doc/interface.rst``, "Resets". The layout change was made on release 1.0's routed top, built
+from commit b1a4ff4's flow (which rebuilds release 1.0's layouts byte for byte), with
+``rtl/`` and the release's flow scripts unchanged.
+
+The failing case on release 1.0
+-------------------------------
+
+The ECO bench (``eco/bench.patch``) adds reset points to ``+test=mapsets`` under
+``+npu_reset_points`` (``tb/README.rst`` of the patched copy lists them). Run against
+release 1.0's ``rtl/``, each point given alone with ``+npu_reset_points=NAME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - First failing line on release 1.0
+   * - a, right after the pass packet that starts pass two
+     - ``readout 1 beat 59 (row 0 column 59): got 0000000000000100 expected 0000000000010000``
+   * - b, partitions 0 to 2 have ended a short pass two, camera 3's map in flight (DR-18)
+     - ``model: pass-two point 1604 has no whole map for camera 2``
+   * - c, middle of the fourth map
+     - ``readout 1 beat 13 (row 0 column 13): got 0000010001000000 expected 0001010000000000``
+   * - d-2, after the second-last beat of a set
+     - ``readout 1 beat 13 ...: got 0000010000000001 expected 0000010001000000``
+   * - d-1 and d0, on the last beat of a set
+     - ``readout 1 beat 13 ...: got 0100000000010000 expected 0000000002000000``
+   * - d1 to d8, each later ``npu_clk`` cycle of that beat's crossing
+     - pass: the flush comes after the beat has left the queue
+
+We repeated points b and d0 in the simulator on ``rtl/`` with the patched bench and got the
+same lines (``ERROR at 38949.982 ns ... model: pass-two point 1604 has no whole map for
+camera 2`` and ``ERROR at 35601.389 ns ... readout 1 beat 13``). On the patched RTL every
+point passes, in both simulators, and so do all twelve runs of the bench with the new
+bookkeeping. Of those twelve runs on release 1.0, only ``mapsets`` fails, at its older
+``npu_rst_n`` step, which the new rule reads differently.
+
+Review of the plan
+------------------
+
+Before the patch was written, the plan, the specification, the interface and the
+requirements were worked through for every reset in each phase of a set and a frame, the
+DR-17, DR-19 and DR-21 cases, ``map_unload`` and the test modes. Six faults came out, now
+DR-22 to DR-27 of ``doc/design_review.rst``: the write side of the queue that ``npu_rst_n``
+must not reset, resets that follow each other without overlapping, the priority of the
+record's clear, both resets after scan, the count of removed registers and the chain order,
+and three documents that still described release 1.0. Each is fixed in the plan or the
+interface; DR-23 has no bench step.
+
+The netlist difference
+----------------------
+
+Synthesis of the patched RTL with the release's script took 17 s and gave 25,959 cells
+(release 1.0: 26,207). Synthesis of the unchanged RTL gives release 1.0's netlist byte for
+byte, and the difference script finds no change between the two, which is its test on an
+unchanged input. A first, structural comparison of cones found 5,552 changed endpoints,
+because synthesis rebuilds unchanged logic in other shapes when a small part changes; the
+script now compares the cones' values on shared random patterns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Registers removed (``bpu_map_dist`` and the ``npu_rst_n`` synchronizer into ``clk``)
+     - 25
+   * - Registers added (``u_map_path.u_npu.taken[3:0]``)
+     - 4
+   * - Changed endpoints (register inputs)
+     - 23, all in the map queue and the ``map_unload`` registers
+   * - Cells of the new cones
+     - 88 new, 33 taken from the routed layout
+
+The layout ECO
+--------------
+
+``make eco-edit`` took release 1.0's routed top (``build/arran_bpu/final.odb``), removed the
+fill, built the new cones, moved the changed endpoints to them, took the removed flops out of
+their chains and put the four new ones after ``u_map_path.u_npu.beat_index[0]`` in its chain,
+removed 171 cells (the 25 registers and 146 cells of the old cones left without a load),
+legalized the 92 new cells with every other cell locked (3 moved more than 12 rows, the
+furthest 18.5 um), and routed the 227 changed nets: no router violation, in about three
+minutes. The release's repair stage then ran in the sign-off modes (47 cells new or resized,
+88 nets routed again, no violation) and the final stage filled the rows again.
+
+Timing on the flow's constraints after the edit's route read -189.6 ps, on a path from
+``seg_tdest[1]`` through the new drop logic to ``taken[0]``. That path exists only in the flow
+constraints, where the ``npu_clk`` flops also run on ``clk`` with the test controls free; in
+the sign-off modes the worst setup slack was +12.8 ps and hold +7.1 ps before repair.
+
+``runs/eco1-changes.png`` shows the changes over the die and
+``runs/eco1-changes-map-queue.png`` around the map queue: removed cells in blue where they
+stood, added ones in red, and none moved. Most of the change sits in the map queue east of
+the spine; the hold buffers that repair added on the ``seg_*`` inputs lie at the east edge,
+and the ``map_unload`` registers take tie cells beside them.
+
+.. image:: eco1-changes-map-queue.png
+
+Against the goals
+-----------------
+
+The goals were set from the plan before the first run (``signoff/arran_bpu_eco.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - ECO 1
+   * - ``cells_added``
+     - at most 150
+     - 128
+   * - ``cells_removed``
+     - at most 300
+     - 171
+   * - ``cells_resized``
+     - none set
+     - 10
+   * - ``cells_moved``
+     - at most 10
+     - 0
+   * - ``nets_rerouted``
+     - at most 1,000
+     - 484
+
+Own checks on the ECO'd top
+---------------------------
+
+* Scan shift simulation (``make eco-scan-sim``): 32 of 32 chains, the top's eight of 794 to
+  812 flops, with the scan description that the edit writes.
+* Probes on the patched RTL (``make eco-probes``): latency 31 cycles, the four-state reset
+  check and the map-unload probe pass. The map-unload probe's stream sends maps for cameras
+  1 to 3 between its two maps for camera 0 (``eco/probes.patch``), because the ECO'd top
+  drops a second map for one camera within a set; with ``+skip_unload`` it fails as it must
+  (``MAP UNLOAD FAIL: map_loaded rose at cycle 3171``).
