@@ -268,3 +268,6 @@ descriptions: $(tap_map_json) $(foreach level,$(PARTITION) $(TOP),$(call bist_de
 	done
 	cp $(tap_map_json) build/$(TOP)/handoff/
 	ls build/$(PARTITION)/handoff build/$(TOP)/handoff
+
+include eco/eco_bist.mk
+include tools/eco_bist.mk
