@@ -181,10 +181,11 @@ pictures:
 		echo build/$$level/$$level.png; \
 	done
 
-# Sign-off of both levels
+# Sign-off of both levels and of ECO 1
 # Builds every level to GDS, the ECO stage included, writes the hand-off views, signs off
 # the partition and then the top on the routed partition's views, and runs the own checks
-# that sign-off does not make. Each step prints one line, a failed step does not stop the
+# that sign-off does not make. Then ECO 1 is made on the routed top and signed off, with
+# the own checks on the ECO'd top. Each step prints one line, a failed step does not stop the
 # later ones, and any failure fails the target. The log of each step is in build/signoff_steps.
 SIGNOFF_JOBS ?= 14
 signoff_steps_dir = build/signoff_steps
@@ -214,7 +215,16 @@ signoff:
 	step bist-ir-$(TOP) $(MAKE) LEVEL=$(TOP) bist-ir THREADS=2; \
 	step targets python3 tests/check_targets.py; \
 	step check-layout $(MAKE) LEVEL=$(PARTITION) check-layout; \
-	test $$status -eq 0 && echo "SIGN-OFF OF BOTH LEVELS PASSED" || { echo "SIGN-OFF OF BOTH LEVELS FAILED"; exit 1; }
+	step layout-eco $(MAKE) eco-gds; \
+	step signoff-eco sh -c 'signoff run signoff/arran_bpu_eco.toml -D partition_views=handoff --record -j $(SIGNOFF_JOBS) \
+		&& $(call signoff_verdict,signoff-eco)'; \
+	step eco-scan-sim $(MAKE) eco-scan-sim; \
+	step eco-probes $(MAKE) eco-probes; \
+	step eco-bist-cycles $(MAKE) eco-bist-cycles THREADS=2; \
+	step eco-flat-timing $(MAKE) eco-flat-timing; \
+	step eco-bist-ir $(MAKE) eco-bist-ir THREADS=2; \
+	test $$status -eq 0 && echo "SIGN-OFF OF BOTH LEVELS AND THE ECO PASSED" \
+		|| { echo "SIGN-OFF OF BOTH LEVELS AND THE ECO FAILED"; exit 1; }
 
 # Continuous integration
 ci:
