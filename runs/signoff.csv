@@ -16,6 +16,23 @@ arran_bpu,setup_slack_ns,0.030782
 arran_bpu,synth_cells,26195
 arran_bpu,timed_endpoints,60339
 arran_bpu,wire_length_um,451071
+arran_bpu_eco,bench_pass1_points_per_cycle,1
+arran_bpu_eco,bench_pass2_end_ns,16012.5
+arran_bpu_eco,bench_pass2_points_per_cycle,1
+arran_bpu_eco,bench_pass2_start_ns,13184.4
+arran_bpu_eco,cell_area_um2,5346.91
+arran_bpu_eco,core_area_um2,62328.2
+arran_bpu_eco,die_area_um2,212818
+arran_bpu_eco,excepted_endpoints,2512
+arran_bpu_eco,exceptions,30
+arran_bpu_eco,hold_slack_ns,0.00799
+arran_bpu_eco,max_delays_ns,2.943
+arran_bpu_eco,period_ns,0.943
+arran_bpu_eco,power_mw,442.436
+arran_bpu_eco,setup_slack_ns,0.030598
+arran_bpu_eco,synth_cells,25947
+arran_bpu_eco,timed_endpoints,60157
+arran_bpu_eco,wire_length_um,452620
 arran_cam,bench_pass1_points_per_cycle,1
 arran_cam,bench_pass2_end_ns,16012.5
 arran_cam,bench_pass2_points_per_cycle,1
