@@ -223,6 +223,7 @@ signoff:
 	step eco-bist-cycles $(MAKE) eco-bist-cycles THREADS=2; \
 	step eco-flat-timing $(MAKE) eco-flat-timing; \
 	step eco-bist-ir $(MAKE) eco-bist-ir THREADS=2; \
+	step eco-targets $(MAKE) eco-targets; \
 	test $$status -eq 0 && echo "SIGN-OFF OF BOTH LEVELS AND THE ECO PASSED" \
 		|| { echo "SIGN-OFF OF BOTH LEVELS AND THE ECO FAILED"; exit 1; }
 

@@ -113,3 +113,9 @@ eco-flat-timing: $(eco_flat_dir)/$(TOP).v $(flat_dir)/$(PARTITION).v flow/flat_t
 		> $(eco_flat_dir)/summary.rpt 2>/dev/null; \
 	cat $(eco_flat_dir)/summary.rpt; \
 	test $$status -eq 0 && echo "FLAT TIMING PASSED" || { echo "FLAT TIMING FAILED"; exit 1; }
+
+# SLVT share, utilization, channels, chains and layers with the ECO'd top in place of the
+# released one
+.PHONY: eco-targets
+eco-targets: $(eco_dir)/final.def $(eco_dir)/$(eco_level).scan
+	python3 tests/check_targets.py --top-def $(eco_dir)/final.def --top-scan $(eco_dir)/$(eco_level).scan
