@@ -224,6 +224,7 @@ signoff:
 	step eco-flat-timing $(MAKE) eco-flat-timing; \
 	step eco-bist-ir $(MAKE) eco-bist-ir THREADS=2; \
 	step eco-targets $(MAKE) eco-targets; \
+	step eco-handoff sh -c '$(MAKE) eco-handoff THREADS=2 && $(MAKE) eco-handoff-parasitics'; \
 	test $$status -eq 0 && echo "SIGN-OFF OF BOTH LEVELS AND THE ECO PASSED" \
 		|| { echo "SIGN-OFF OF BOTH LEVELS AND THE ECO FAILED"; exit 1; }
 
@@ -282,3 +283,4 @@ descriptions: $(tap_map_json) $(foreach level,$(PARTITION) $(TOP),$(call bist_de
 
 include eco/eco_bist.mk
 include tools/eco_bist.mk
+include eco/eco_handoff.mk

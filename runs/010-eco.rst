@@ -128,6 +128,43 @@ The goals were set from the plan before the first run (``signoff/arran_bpu_eco.t
      - at most 1,000
      - 484
 
+Sign-off
+--------
+
+``signoff run signoff/arran_bpu_eco.toml -D partition_views=handoff --record -j 8`` (eco-1,
+``runs/signoff-arran_bpu_eco.txt``) gave **SIGNOFF PASS** with 30 checks: ``frozen`` (ports,
+pins, pin order, outline, and placement with the 171 removed cells listed), ``equiv`` and
+``rtl`` against the patched RTL, the ECO bench in ``bench`` and ``gatesim``, ``mutants``,
+DRC and LVS, every mode at SS and FF, ``levels`` and the seven goals. It took 79 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (bpu-8)
+     - ECO 1 (eco-1)
+   * - Setup, worst mode at SS
+     - +30.8 ps
+     - +30.6 ps
+   * - Hold, worst mode at FF
+     - +8.0 ps
+     - +8.0 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +24.1 ps, +7.9 ps
+     - +23.1 ps, +7.9 ps
+   * - Static drop at pass-two power (estimate)
+     - 0.560%
+     - 0.560%
+   * - Power over pass two (estimate)
+     - 442.5 mW
+     - 442.4 mW
+   * - Cells of the top's own logic, synthesized
+     - 26,195
+     - 25,947
+   * - Wire length
+     - 451,071 um
+     - 452,620 um
+
 Own checks on the ECO'd top
 ---------------------------
 
@@ -138,3 +175,25 @@ Own checks on the ECO'd top
   1 to 3 between its two maps for camera 0 (``eco/probes.patch``), because the ECO'd top
   drops a second map for one camera within a set; with ``+skip_unload`` it fails as it must
   (``MAP UNLOAD FAIL: map_loaded rose at cycle 3171``).
+* Gate-level BIST through the TAP (``make eco-bist-cycles``): done with all 56 fail flags
+  clear, 2,570 ``clk`` cycles after the update of BIST_RUN in the partitions and 2,569 at the
+  top, every signature as release 1.0's. With read bit 127 of histogram macro 3 stuck at 1 it
+  fails (``BIST CYCLES FAIL: fail flags set at BIST_STATUS bits 52``).
+* BIST-workload drop (``make eco-bist-ir``): 0.517% of the top's 2%, as release 1.0.
+* Flat timing with the partitions (``make eco-flat-timing``, on eco-1's parasitics): every
+  mode passes at SS and FF, +23.1 ps setup and +7.9 ps hold.
+* ``tests/check_targets.py`` with the ECO'd top (``make eco-targets``): every target passes,
+  the top's chains 794 to 812 flops (2.2% spread).
+
+Not done
+--------
+
+* A release run (``signoff run --release``) of the ECO's configuration with its four planted
+  faults was started after eco-1; its result is recorded below if it finished.
+* The ECO's configuration plants faults for the probes and the scan shift simulation only.
+  Gate-level BIST, flat timing and the BIST drop on the ECO'd top have no planted fault of
+  their own in it; the release's configuration plants one for each of their scripts.
+* The hand-off set of the ECO'd top (LEF, Liberty, SPEF and constraints) is not written yet,
+  and release 1.1 (``make signoff`` in a fresh clone, then the release runs) is not made.
+* DR-23 (resets one after the other without overlapping) has no bench step.
+
