@@ -20,6 +20,13 @@ input caught (`runs/008-release.rst`). Known limitations: DR-18 stands as an int
 rule rather than an RTL fix, and power and drop figures are estimates (see "Release 1.0"
 below).
 
+**ECO 1** removes DR-18's rule: `npu_rst_n` alone is legal at every point of a frame. It is
+a functional ECO on release 1.0's routed top (`eco/README.rst`), with `rtl/` and the
+release's flow unchanged. The ECO'd top gives **SIGNOFF PASS** on its own configuration
+(eco-1, 30 checks, with its frozen start and goals met: 128 cells added, 171 removed, none
+moved, 484 nets rerouted), and its own checks pass (`runs/010-eco.rst`). Release 1.1, which
+would hand the ECO'd top to chip integration, is not made yet (see "ECO 1" below).
+
 ## Targets and measured results
 
 Measured at the commits and runs named; the records are in `runs/`. cam-13 and bpu-8 are
@@ -51,6 +58,9 @@ commit 00e3033 and changed once since, for a review finding (commit 1f4fdc0).
 | Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 008 |
 | DRC and LVS | clean | clean at both levels | cam-13, bpu-8 |
 | Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at both levels from `make signoff` in a fresh clone: partition 27 checks (cam-13), top 28 checks with `levels` and both die-area goals (bpu-8); `runs/signoff-arran_*.txt` | 008, a1b4b20 |
+| ECO 1: sign-off of the ECO'd top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks with `frozen` and seven goals; setup +30.6 ps at SS, hold +8.0 ps at FF, drop 0.560%, 442.4 mW (estimates); `runs/signoff-arran_bpu_eco.txt` | eco-1 (010, layout from 2e84447's scripts, configuration 7454462) |
+| ECO 1: cells added, removed, moved; nets rerouted | at most 150, 300, 10; 1,000 (set from the plan) | 128, 171, 0; 484 | eco-1 (010) |
+| ECO 1: own checks on the ECO'd top | pass | scan shift 32 of 32 chains (top 794 to 812 flops); BIST done with 56 flags clear after 2,570 and 2,569 cycles; flat timing +23.1 ps setup, +7.9 ps hold; BIST drop 0.517%; latency 31 cycles; targets pass | `make eco-scan-sim`, `eco-bist-cycles`, `eco-flat-timing`, `eco-bist-ir`, `eco-probes`, `eco-targets` (010) |
 | Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** at both levels: partition 30 checks with `lock`, `faults` (4 of 4) and `record` (cam-14), top 31 checks with `lock`, `levels`, three goals, `faults` (8 of 8) and `record` (bpu-9); `runs/release-arran_*.txt` | 008, a1b4b20 |
 
 ## Release 1.0
@@ -69,8 +79,8 @@ final netlists with the exact BIST run length.
 
 Open, and limitations that the release carries:
 
-- DR-18 (`doc/design_review.rst`) stands as an integration rule that the bench enforces,
-  not as an RTL fix.
+- DR-18 (`doc/design_review.rst`) stands as an integration rule in release 1.0. ECO 1
+  removes it (below).
 - Power, static drop and the timing of paths that touch an SRAM rest on the SRAMs'
   typical-only views and the specification's SRAM power, so they are estimates. The bump
   feed points assume a 16 um pad, which no document fixes.
@@ -84,10 +94,10 @@ Open, and limitations that the release carries:
   partition and 434 of 2,166 at the top. Draws 2 to 4 (`runs/009-other-draws.rst`) passed
   DRC, gatesim and rtl at both levels, but on the release's bench two mutant draws fell
   below the bar (top draw 2, 25 of 30; partition draw 4, 24 of 30). The bench has since
-  been extended for the survivors (commit 524f58c, no RTL change). On it the partition's
-  draw 4 still fails at 25 of 30, with the near-range compare bit `s1_depth[10]` of the
-  z-buffer a survivor without a listed reason. The top's draws and a release run on the
-  merged bench have not been run.
+  been extended for the survivors (commit 524f58c, no RTL change). On it the top's draws 2
+  to 4 pass (28, 30 and 29 of 30), and the partition's draw 4 still fails at 25 of 30, a
+  listed miss: each of its survivors stands in `tb/README.rst` with the reason no port shows
+  it. A release run of release 1.0's configurations on the merged bench has not been made.
 
 After the release, the bench gained a run with stuck read bits in two partition macros
 (`+test=bist_fault`) and a step of `+test=review_maps`, which catch three mutants that
@@ -96,7 +106,37 @@ constraint or flow file. `signoff run --release` on commit cbd90b6, which holds 
 again on the build of release 1.0: partition 30 checks (cam-15), top 31 (bpu-10)
 (`runs/008-release.rst`, "Release bars on the later bench"). Since then `bist_fault` holds
 stuck read bits in every macro of every partition and of the histogram (commit 524f58c); that
-form has not yet run on the gate-level netlists.
+form passes sign-off's `gatesim` on the synthesized and final netlists of both levels
+(`runs/009-other-draws.rst`).
+
+## ECO 1
+
+ECO 1 makes `npu_rst_n` alone legal at every point of a set and of a frame (DR-18). The
+NPU side of the map queue keeps a record of the cameras with a whole map of the open set and
+drops their maps in the set that the NPU sends again, and `npu_rst_n` no longer flushes the
+queue, so every camera keeps the map it took first (`doc/interface.rst`, "Resets"). The plan
+was reviewed before the patch was written (DR-22 to DR-27). The change stands as patches in
+`eco/` (RTL, bench, one probe), and `make eco-gds` applies it to release 1.0's routed top:
+synthesis of the patched RTL, the netlist difference by cone function, the edit on the routed
+database with every other cell and the clock tree in place, routing of the changed nets
+alone, the release's repair and final stages, and the GDS. `make eco-handoff` writes its
+hand-off set under the released top's name. `make signoff` now goes on to the ECO, its
+sign-off and the own checks on the ECO'd top.
+
+Done: the bench's reset points fail on release 1.0's RTL and pass on the patched RTL and on
+the ECO'd netlist (`bench` and `gatesim` of eco-1); SIGNOFF PASS of the ECO's configuration
+with `equiv` and `rtl` against the patched RTL, `frozen` and its goals; every own check on the
+ECO'd top. Open:
+
+- Release 1.1 is not made: `make signoff` in a fresh clone with the ECO steps, the hand-off
+  views from it, and `signoff run --release` on all three configurations. A release run of
+  the ECO's configuration with its planted faults was started on the build of eco-1
+  (`runs/010-eco.rst`). Until release 1.1, `doc/integration.rst` states both tops' rules.
+- The ECO's configuration plants faults for its probes and scan shift simulation; the
+  gate-level BIST, flat timing and BIST drop checks of the ECO'd top have no planted fault
+  of their own there (the release's configuration has one for each script).
+- DR-23 (the two resets one after the other, without overlap) has no bench step, and each
+  reset point is tried at one phase of the clocks.
 
 ## Documents
 
@@ -119,8 +159,12 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 `make signoff` rebuilds both levels from a clean checkout and judges them: layout to GDS
 with the ECO stage, hand-off views, sign-off of the partition and then of the top, and the
-own checks. It prints one PASS or FAIL line a step and fails on any failure. It takes
-about 105 minutes on 15 cores, most of it the top's sign-off (run 008).
+own checks, then ECO 1, its sign-off and the own checks on the ECO'd top. It prints one PASS
+or FAIL line a step and fails on any failure. Without the ECO steps it took 105 minutes on
+15 cores in run 008, and 207 minutes in a clean clone of commit b1a4ff4 on another 15-core
+machine, most of it the top's sign-off. The ECO steps add about 110 minutes (about 15 for
+the layout, 79 for its sign-off in eco-1, and the own checks); `make signoff` with them has
+not yet been timed end to end.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -146,6 +190,10 @@ early sign-off run on both levels and the layout check. Other targets:
 | `make flat-timing` | Timing of the routed top with the partitions flat, every mode at SS and FF |
 | `make bist-ir LEVEL=arran_cam`, then `LEVEL=arran_bpu` | Static IR drop of a routed level during BIST on every macro, against its share of the limit (`tests/bist_ir/README.rst`); `make bist-ir-bad` must catch damaged inputs |
 | `python3 tests/check_targets.py` | SLVT share, routed utilization, channels, chains and layers |
+| `make eco-gds` | ECO 1 on the routed top, from the patched copy (`eco-src`) through `eco-synth`, `eco-diff`, `eco-edit`, `eco-repair` and `eco-final` |
+| `make eco-handoff`, `eco-handoff-parasitics` | The ECO'd top's hand-off set, named as the released top's |
+| `make eco-scan-sim`, `eco-probes`, `eco-bist-cycles`, `eco-flat-timing`, `eco-bist-ir`, `eco-targets` | The own checks on the ECO'd top |
+| `make eco-picture` | Maps of the ECO's cell changes |
 | `make check-layout LEVEL=arran_cam` | Utilization, keep-out, pins, macros, chains and layers |
 
 The layout stages run at 8 threads (`THREADS=8`, the default) for every recorded figure,
