@@ -289,3 +289,23 @@ report lines.
      - -
      - 0 (every draw)
      - -
+   * - :doc:`009-other-draws`, merged bench
+     - both
+     - b1a4ff4
+     - top mutant draws 2 to 4, partition draw 4, gatesim with the widened ``bist_fault``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`010-eco` eco-1
+     - arran_bpu (ECO 1)
+     - 7454462 (layout from 2e84447's scripts)
+     - functional ECO on the layout of bpu-8, full sign-off
+     - +30.6
+     - 0
+     - +8.0 (FF)
+     - 0 (ECO route)
+     - 0
+     - 5,347
