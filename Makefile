@@ -218,6 +218,7 @@ signoff:
 	step layout-eco $(MAKE) eco-gds; \
 	step signoff-eco sh -c 'signoff run signoff/arran_bpu_eco.toml -D partition_views=handoff --record -j $(SIGNOFF_JOBS) \
 		&& $(call signoff_verdict,signoff-eco)'; \
+	step eco-flat-timing-runs $(MAKE) eco-flat-timing-runs; \
 	step eco-scan-sim $(MAKE) eco-scan-sim; \
 	step eco-probes $(MAKE) eco-probes; \
 	step eco-bist-cycles $(MAKE) eco-bist-cycles THREADS=2; \

@@ -119,3 +119,11 @@ eco-flat-timing: $(eco_flat_dir)/$(TOP).v $(flat_dir)/$(PARTITION).v flow/flat_t
 .PHONY: eco-targets
 eco-targets: $(eco_dir)/final.def $(eco_dir)/$(eco_level).scan
 	python3 tests/check_targets.py --top-def $(eco_dir)/final.def --top-scan $(eco_dir)/$(eco_level).scan
+
+# Kept parasitics of the ECO's sign-off run, which its planted flat-timing fault times against
+.PHONY: eco-flat-timing-runs
+eco-flat-timing-runs:
+	rm -rf $(eco_flat_dir)/runs
+	mkdir -p $(eco_flat_dir)/runs/$(eco_level)/parasitics
+	cp $(ECO_FLAT_TOP_RUN)/report.json $(eco_flat_dir)/runs/$(eco_level)/
+	cp $(foreach corner,$(FLAT_CORNERS),$(ECO_FLAT_TOP_RUN)/parasitics/$(corner).spef) $(eco_flat_dir)/runs/$(eco_level)/parasitics/

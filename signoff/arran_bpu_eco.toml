@@ -619,6 +619,29 @@ needs = ["build/arran_cam/scan_sim/netlist.v", "build/arran_bpu_eco/scan_sim/net
          "build/arran_cam/arran_cam.scan", "build/arran_bpu_eco/arran_bpu_eco.scan"]
 release = true
 
+# Read bit 127 of map macro 3 stuck at 1 in the simulator's copy of the partition's netlist,
+# under the ECO'd top. The copies and the probe's signal list are taken as they are (-o).
+[[fault]]
+name = "eco_bist_stuck_read_bit"
+build = "awk -v macro='u_backend.u_gather.g_macro[3].u_sram.u_macro' -f tests/cases/bist_stuck_read_bit.awk build/arran_bpu_eco/bist_sim/arran_cam.v > build/arran_bpu_eco/bist_sim/stuck.v && mv build/arran_bpu_eco/bist_sim/stuck.v build/arran_bpu_eco/bist_sim/arran_cam.v"
+command = "make -o build/arran_cam/final.v -o build/arran_bpu_eco/final.v -o build/arran_bpu_eco/bist_cycles/bist_cycles_signals.svh eco-bist-cycles THREADS=2"
+says = "BIST CYCLES FAIL: fail flags set at BIST_STATUS bits 4 16 28 40"
+needs = ["build/arran_bpu_eco/bist_sim/*", "build/arran_bpu_eco/bist_cycles/*"]
+release = true
+
+# A sign-off run empties its folder as it starts, so flat timing reads the report and
+# parasitics that make eco-flat-timing-runs kept after the ECO's sign-off.
+[[fault]]
+name = "eco_flat_clock_600ps"
+patch = "tests/cases/fault_flat_clock_600ps.patch"
+command = "make -o build/arran_bpu_eco/flat/arran_bpu.v -o build/flat/arran_cam.v eco-flat-timing THREADS=2 FLAT_MODES=func FLAT_CORNERS=SS ECO_FLAT_TOP_RUN=build/arran_bpu_eco/flat/runs/arran_bpu_eco FLAT_PARTITION_RUN=build/flat/runs/arran_cam"
+says = "FLAT TIMING FAILED: func at SS: negative slack"
+needs = ["build/arran_cam/final.def", "build/arran_bpu_eco/final.def", "build/arran_bpu_eco/flat/arran_bpu.v",
+         "build/flat/arran_cam.v", "build/arran_bpu_eco/flat/runs/arran_bpu_eco/report.json",
+         "build/arran_bpu_eco/flat/runs/arran_bpu_eco/parasitics/SS.spef",
+         "build/flat/runs/arran_cam/report.json", "build/flat/runs/arran_cam/parasitics/SS.spef"]
+release = true
+
 # ECO
 # The start is release 1.0's routed top. Ports, pins and outline stay as released, and no
 # cell of the start moves. The clock tree gains the four new registers of the NPU side.
