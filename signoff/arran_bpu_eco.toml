@@ -642,6 +642,19 @@ needs = ["build/arran_cam/final.def", "build/arran_bpu_eco/final.def", "build/ar
          "build/flat/runs/arran_cam/report.json", "build/flat/runs/arran_cam/parasitics/SS.spef"]
 release = true
 
+# The ECO'd top's BIST drop, fed from one bump of each net. The layouts and the earlier
+# steps' outputs are taken as they are (-o).
+[[fault]]
+name = "eco_bist_ir_one_bump"
+build = "sed -i '2,$d' build/arran_bpu_eco/bist_ir/arran_bpu/feed_VDD.csv build/arran_bpu_eco/bist_ir/arran_bpu/feed_VSS.csv"
+command = "make -o build/arran_bpu_eco/final.def -o build/arran_bpu_eco/final/final.spef -o build/arran_cam/final.def -o build/arran_cam/handoff/arran_cam.spef -o build/arran_cam/handoff/arran_cam.lef -o build/arran_cam/handoff/arran_cam_typical.lib -o build/arran_bpu_eco/bist_ir/sim/bist.vcd -o build/arran_bpu_eco/bist_ir/arran_cam/power_mw.txt -o build/arran_bpu_eco/bist_ir/arran_bpu/macro_mw.txt eco-bist-ir THREADS=2"
+says = "against the level's share of 2%, over the limit"
+needs = ["build/arran_cam/final.def", "build/arran_cam/handoff/arran_cam.spef", "build/arran_cam/handoff/arran_cam.lef",
+         "build/arran_cam/handoff/arran_cam_typical.lib", "build/arran_bpu_eco/final.def",
+         "build/arran_bpu_eco/final/final.spef", "build/arran_bpu_eco/bist_ir/sim/*",
+         "build/arran_bpu_eco/bist_ir/arran_cam/*", "build/arran_bpu_eco/bist_ir/arran_bpu/*"]
+release = true
+
 # ECO
 # The start is release 1.0's routed top. Ports, pins and outline stay as released, and no
 # cell of the start moves. The clock tree gains the four new registers of the NPU side.
