@@ -188,12 +188,16 @@ Own checks on the ECO'd top
 Not done
 --------
 
-* A release run (``signoff run --release``) of the ECO's configuration with its four planted
-  faults was started after eco-1; its result is recorded below if it finished.
-* The ECO's configuration plants faults for the probes and the scan shift simulation only.
-  Gate-level BIST, flat timing and the BIST drop on the ECO'd top have no planted fault of
-  their own in it; the release's configuration plants one for each of their scripts.
-* The hand-off set of the ECO'd top (LEF, Liberty, SPEF and constraints) is not written yet,
-  and release 1.1 (``make signoff`` in a fresh clone, then the release runs) is not made.
+* A release run (``signoff run --release``) of the ECO's configuration was started after
+  eco-1 with the four planted faults that the configuration then had (the probes and the scan
+  shift simulation); its result is recorded below if it finished. The faults for the ECO'd
+  top's gate-level BIST, flat timing and BIST drop were added later. We planted each by hand
+  in a copy as the configuration describes and saw it fail for its reason
+  (``BIST CYCLES FAIL: fail flags set at BIST_STATUS bits 4 16 28 40``; ``BIST IR FAIL
+  arran_bpu_eco: worst drop 32.571% against the level's share of 2%, over the limit``); the
+  flat-timing one needs the kept parasitics of a finished ECO sign-off run and was not tried.
+* The hand-off set of the ECO'd top is written by ``make eco-handoff`` (its LEF equals the
+  released top's), but release 1.1 (``make signoff`` in a fresh clone, then the release runs
+  of all three configurations) is not made.
 * DR-23 (resets one after the other without overlapping) has no bench step.
 

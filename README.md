@@ -132,9 +132,9 @@ ECO'd top. Open:
   views from it, and `signoff run --release` on all three configurations. A release run of
   the ECO's configuration with its planted faults was started on the build of eco-1
   (`runs/010-eco.rst`). Until release 1.1, `doc/integration.rst` states both tops' rules.
-- The ECO's configuration plants faults for its probes and scan shift simulation; the
-  gate-level BIST, flat timing and BIST drop checks of the ECO'd top have no planted fault
-  of their own there (the release's configuration has one for each script).
+- The ECO's configuration plants a fault for each own check on the ECO'd top. The release
+  run on the build of eco-1 had only the probes' and scan shift simulation's; the others were
+  seen failing when planted by hand, except flat timing's, which was not tried.
 - DR-23 (the two resets one after the other, without overlap) has no bench step, and each
   reset point is tried at one phase of the clocks.
 
