@@ -34,7 +34,8 @@ beats are taken, and is cleared when a set's fourth whole map is counted and by 
 ``npu_rst_n`` alone then does this:
 
 * The queue is not flushed. Every beat already taken on ``seg_*`` (including the up to
-  three beats of the reset window) is delivered, in order, as before the reset.
+  three beats of the reset window) is delivered, in order, as before the reset, unless it
+  belongs to a map that the NPU side drops.
 * The map that was being sent is cut where it stood. Its beats go to its camera, which
   does not count it (it has no last beat on beat 2,048) and drops it when that camera's
   next map begins with a first beat.
@@ -54,8 +55,9 @@ released it. A camera whose map was cut takes the resent one whole.
 discarded on the NPU side, the partitions are cleared) and also clears ``taken``. When
 the two resets overlap, in either order, ``rst_n`` clears ``taken`` and flushes the queue,
 ``npu_rst_n`` clears the discard, and the NPU sends the open set again, which is taken
-whole: the frame starts again, as in release 1.0. Two resets one after the other, with
-no overlap, give the same outcome as the two together, whichever comes first.
+whole: the frame starts again, as in release 1.0. The resets overlap when both are asserted
+together for at least four ``npu_clk`` cycles. Resets that do not overlap act one after the
+other on the beats taken between them (DR-23).
 
 A side effect, stated in :doc:`../doc/interface`: a second whole map for one camera within
 one set is dropped rather than stalling the queue. The NPU must still send one map per
