@@ -188,9 +188,16 @@ Own checks on the ECO'd top
 Not done
 --------
 
-* A release run (``signoff run --release``) of the ECO's configuration was started after
-  eco-1 with the four planted faults that the configuration then had (the probes and the scan
-  shift simulation); its result is recorded below if it finished. The faults for the ECO'd
+* A release run (``signoff run --release -j 10``) of the ECO's configuration, with the four
+  planted faults that the configuration then had (the probes and the scan shift
+  simulation), gave **SIGNOFF FAIL**: 30 checks passed, the four faults were caught, and
+  ``levels`` and ``record`` failed. ``levels`` read ``arran_cam: no run of its own has judged
+  this GDS``, and ``record`` read ``power_mw: 57.1, recorded as 442.44``, the top's power
+  without the partitions'. Between the two runs the partition's ``final.gds`` had been
+  written again by a make call in the build folder (same layout, new GDS date records), so
+  no partition sign-off had judged that file. We put back the signed-off GDS (the copy in the
+  partition's hand-off set) and started the release run again with all seven faults; the
+  flat-timing fault's kept parasitics did not exist for that run, so it cannot pass there. The faults for the ECO'd
   top's gate-level BIST, flat timing and BIST drop were added later. We planted each by hand
   in a copy as the configuration describes and saw it fail for its reason
   (``BIST CYCLES FAIL: fail flags set at BIST_STATUS bits 4 16 28 40``; ``BIST IR FAIL

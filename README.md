@@ -130,8 +130,8 @@ ECO'd top. Open:
 
 - Release 1.1 is not made: `make signoff` in a fresh clone with the ECO steps, the hand-off
   views from it, and `signoff run --release` on all three configurations. A release run of
-  the ECO's configuration with its planted faults was started on the build of eco-1
-  (`runs/010-eco.rst`). Until release 1.1, `doc/integration.rst` states both tops' rules.
+  the ECO's configuration on the build of eco-1 failed only `levels` and `record`, because
+  the partition's GDS had been rewritten in the build folder in between (`runs/010-eco.rst`). Until release 1.1, `doc/integration.rst` states both tops' rules.
 - The ECO's configuration plants a fault for each own check on the ECO'd top. The release
   run on the build of eco-1 had only the probes' and scan shift simulation's; the others were
   seen failing when planted by hand, except flat timing's, which was not tried.
