@@ -36,10 +36,10 @@ alone leaves the block in functional mode. After ``rst_n`` is released the block
 its z-buffers and histogram, and ``pt_tready`` rises within 300 cycles. Wait for it
 before the first packet. After scan, assert both resets again, as at power-up.
 
-``npu_rst_n`` alone may be asserted at any point of a frame on the top after ECO 1
-(``eco/README.rst``), and the NPU then sends the open set again (:doc:`interface`,
-"Resets"). The top of release 1.0 does not allow it while a frame's pass two runs on a set
-of maps that is not yet complete, and needs ``rst_n`` with it in that window.
+``npu_rst_n`` alone may be asserted at any point of a set and of a frame: the block keeps
+each camera's first whole map of the open set, and the NPU then sends the open set again
+(:doc:`interface`, "Resets"). This holds for the top of release 1.1, which is release 1.0's
+top after ECO 1 (``eco/README.rst``); release 1.0's top is not for integration.
 
 A typical frame is sent as follows.
 
@@ -322,9 +322,14 @@ a latch stands between two flops.
 Hand-off views
 --------------
 
-``make signoff`` builds both levels and writes their views into ``build/LEVEL/handoff``.
-The top's files name ``arran_bpu``, the partition's ``arran_cam``, and chip integration
-needs only the top's, since the partition's GDS is merged into the top's.
+``make signoff`` builds both levels and writes their views into ``build/LEVEL/handoff``, then
+makes ECO 1 on the top and writes the ECO'd top's views into ``build/arran_bpu_eco/handoff``.
+Chip integration takes the ECO'd top's files, which name ``arran_bpu`` like release 1.0's;
+its abstract (``arran_bpu.lef``) is equal to release 1.0's. The partition's files name
+``arran_cam`` and are not needed, since the partition's GDS is merged into the top's. The
+table names the release 1.0 scripts; the ECO'd top's GDS, netlist, extraction and scan
+description come from the ECO's own stages (``eco/README.rst``), and its BIST description
+gives the ECO'd netlist's run length.
 
 .. list-table::
    :header-rows: 1
