@@ -1,8 +1,8 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 55d049c..c6c01d0 100644
+index e2a0d95..7b5edc4 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -22,15 +22,20 @@ Every packet that ``pt_tready`` takes is queued for the model. When a readout st
+@@ -22,15 +22,21 @@ Every packet that ``pt_tready`` takes is queued for the model. When a readout st
  model runs through the queue up to that readout packet, and each beat on ``hist_*`` is
  compared with the model's histogram. Pass-two points take the maps that the NPU-side
  bookkeeping counted, and that bookkeeping applies the reset and set rules of the
@@ -24,14 +24,15 @@ index 55d049c..c6c01d0 100644
 +the end of each set and by ``rst_n``. ``npu_rst_n`` alone takes nothing back from the model
 +and clears only the set count, so after it the test sends the open set again and each
 +camera keeps the map that it took first. When both resets overlap, ``rst_n`` empties the
-+record and ``npu_rst_n`` clears the discard, so the resent set is taken whole. A beat that
-+the NPU offered before ``npu_rst_n`` fell can still be taken in the reset's window, and it
-+counts as taken before the reset, so the bench applies the reset to its bookkeeping only at
-+the next falling edge of ``npu_clk``, when its NPU driver has stopped.
++record and ``npu_rst_n`` clears the discard, so the resent set is taken whole. Resets that
++do not overlap act on the bookkeeping one after the other, each as it would alone. A beat
++that the NPU offered before ``npu_rst_n`` fell can still be taken in the reset's window, and
++it counts as taken before the reset, so the bench applies the reset to its bookkeeping only
++at the next falling edge of ``npu_clk``, when its NPU driver has stopped.
  
  Every reset port starts at 1 and falls half a nanosecond later. An asynchronous reset
  in RTL or in a cell model acts on its falling edge in simulation, so a reset that is
-@@ -62,9 +67,10 @@ Files
+@@ -62,9 +68,10 @@ Files
  The sign-off tool adds ``+period_ns=<clk period>`` as the last plusarg, and the bench
  takes its ``clk`` period from it. ``npu_clk`` runs at 1.25 ns and ``tap_tck`` at 20 ns, with
  phases that never line up with ``clk``. ``+error_limit=N`` keeps a run going for N
@@ -40,22 +41,22 @@ index 55d049c..c6c01d0 100644
 -sequencing message.
 +mismatches instead of one, for debugging. ``+npu_reset_points`` adds the reset points
 +(below) to the end of ``+test=mapsets``, and ``+npu_reset_points=NAME`` runs the first frame
-+of that test and then point ``NAME`` alone (``a``, ``b``, ``c``, ``d`` for all of d, or
-+``d-2`` to ``d8`` for one of its points).
++of that test and then point ``NAME`` alone (``a``, ``b``, ``c``, a group ``d``, ``e`` or
++``f`` whole, or one of its points, such as ``d-2``, ``e1`` or ``f2048``).
  
  The macro models take stuck read bits from a plusarg, so that a run can give BIST faulty
  macros without reaching into the design. ``+fakeram_stuck_bit=BITS,VALUE,PATH`` holds the
-@@ -83,7 +89,8 @@ Runs
+@@ -83,7 +90,8 @@ Runs
  ----
  
  Times are the simulated time and the wall time of one run on the RTL, measured with
 -Verilator on this machine. All twelve runs take about 7 seconds together.
-+Verilator on this machine. The twelve runs take about 8 seconds together, and about 13
++Verilator on this machine. The twelve runs take about 8 seconds together, and about 16
 +with the reset-point run added.
  
  .. list-table::
     :header-rows: 1
-@@ -134,7 +141,8 @@ Verilator on this machine. All twelve runs take about 7 seconds together.
+@@ -134,7 +142,8 @@ Verilator on this machine. All twelve runs take about 7 seconds together.
       - 0.6 s each
     * - ``+test=mapsets +seed=1``
       - The first set of maps after power-up used whole. ``npu_rst_n`` with cameras 0 and 1
@@ -65,27 +66,27 @@ index 55d049c..c6c01d0 100644
         place, the rest of the set dropped and the next set used whole. Maps of cameras 0
         to 2, a pass two of three points that partitions 0 to 2 finish while camera 3 has no
         map, then both resets at beat 1,024 of camera 3's map, the set sent again and a
-@@ -142,6 +150,10 @@ Verilator on this machine. All twelve runs take about 7 seconds together.
+@@ -142,6 +151,10 @@ Verilator on this machine. All twelve runs take about 7 seconds together.
         partitions' input registers, and a frame on the reset grid.
       - 99 us
       - 0.7 s
 +   * - ``+test=mapsets +seed=1 +npu_reset_points``
-+     - The mapsets run, then the reset points of ``npu_rst_n`` alone (below).
-+     - 636 us
-+     - 5.0 s
++     - The mapsets run, then the reset points (below).
++     - 937 us
++     - 8.2 s
     * - ``+test=review_points +seed=1``
       - Points on all four lanes of one z-buffer word back to back in all 24 orders, one
         lane again and again, then pass two at depth + 64 (visible) and + 65 (occluded).
-@@ -176,6 +188,50 @@ Verilator on this machine. All twelve runs take about 7 seconds together.
+@@ -176,6 +189,103 @@ Verilator on this machine. All twelve runs take about 7 seconds together.
       - 71 to 92 us
       - 0.7 s each
  
-+The reset points assert ``npu_rst_n`` alone for its minimum length at 14 places in a set
-+and a frame. At each one the NPU sends the open set again, if one was open, and the frame
-+around the point is read out, followed by two whole frames of 400 points on new sets. The
-+resent maps are new images, so that every readout shows which copy each camera used. Each
-+point must give at least 100 pass-two results, and the bench checks whether a set was open
-+when the reset fell.
++Points ``a`` to ``d`` assert ``npu_rst_n`` alone for its minimum length at 14 places in a
++set and a frame. At each one the NPU sends the open set again, if one was open, and the
++frame around the point is read out, followed by two whole frames of 400 points on new sets.
++The resent maps are new images, so that every readout shows which copy each camera used.
++Each point must give at least 100 pass-two results, and the bench checks whether a set was
++open when the reset fell.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -124,10 +125,63 @@ index 55d049c..c6c01d0 100644
 +after it was taken, and ``map_loaded`` rises about 6.1 cycles after it, so ``d8`` falls well
 +after the beat has reached its partition.
 +
++Points ``e`` and ``f`` assert both resets, each for its minimum length, either overlapping
++or one after the other (Arran-BPU interface, section Resets). Group ``e`` asserts
++``npu_rst_n`` first, at beat 1,024 of camera 2's map with cameras 0 and 1 loaded, and
++group ``f`` asserts ``rst_n`` first. The number of a point is the count of beats taken
++between the two resets, or, when negative, the count of ``npu_clk`` cycles in which both are
++asserted. Four such cycles make an overlap, and the two resets then act as one. With no
++common cycle they act one after the other, on the beats taken between them. Every
++point is followed by a frame on the maps that the NPU sends next, then by two whole frames
++on new sets, as for the other points.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Point
++     - Resets
++     - Maps used in the frame after them
++   * - ``e-4``
++     - ``rst_n`` falls four ``npu_clk`` cycles before ``npu_rst_n`` rises
++     - The resent set, whole. Its first beat is offered after ``npu_rst_n`` rises, while
++       ``rst_n`` still holds ``seg_tready`` at 0.
++   * - ``e0``
++     - ``rst_n`` falls one ``npu_clk`` cycle after ``npu_rst_n`` rises, and the NPU offers
++       the resent set only once ``rst_n`` has closed ``seg_tready``
++     - The resent set, whole: no set was started since ``npu_rst_n``, so nothing is
++       discarded, and ``rst_n`` has emptied the record of cameras 0 and 1
++   * - ``e1``
++     - ``rst_n`` falls right after the first beat of the resent set is taken. That beat
++       is camera 0's, which the record drops, but it opens the set.
++     - The next set, sent in the order 3, 2, 1, 0. ``rst_n`` discards the rest of the
++       resent set.
++   * - ``f-4``
++     - ``rst_n`` at beat 1,024 of camera 2's map, with cameras 0 and 1 whole, and
++       ``npu_rst_n`` falls four ``npu_clk`` cycles before ``rst_n`` rises
++     - The resent set, whole
++   * - ``f0``
++     - ``rst_n`` with the maps of cameras 0 and 1 of a set taken and the NPU idle, then
++       ``npu_rst_n`` one ``npu_clk`` cycle after ``rst_n`` rises
++     - The resent set, whole: ``npu_rst_n`` ends the discard that ``rst_n`` started
++   * - ``f1``
++     - As ``f0``, but ``npu_rst_n`` falls right after the first beat of camera 2's map is
++       taken, which is discarded
++     - The resent set, whole
++   * - ``f2048``
++     - ``rst_n`` between sets, so nothing is discarded, then camera 1's map of the next set
++       is taken whole, then ``npu_rst_n`` with the NPU idle
++     - Camera 1's first map, and the resent maps of cameras 3, 0 and 2. The resent set
++       comes in the order 1, 3, 0, 2, and the record drops camera 1's copy.
++
++Overlaps of one to three ``npu_clk`` cycles have no specified outcome, and no point uses
++them. No point lets the NPU offer a beat in the window of ``rst_n`` unless a set was already
++started, because the interface does not say whether such a beat, which is dropped, starts
++a set.
++
  The front-end sweep gives every camera the same matrix, whose depth is about ``2x`` and
  whose focal coefficients grow with the depth range, so that points reach both image borders
  at every position of the leading one of ``d`` (7 to 15). At each position it sends random
-@@ -197,9 +253,9 @@ is 0 from the fourth ``npu_clk`` cycle of either reset, that ``pt_tready`` rises
+@@ -197,9 +307,9 @@ is 0 from the fourth ``npu_clk`` cycle of either reset, that ``pt_tready`` rises
  310 cycles of ``rst_n`` rising, that ``tap_tdo`` is 0 outside Shift-IR and Shift-DR, that
  ``scan_out`` is 0 while ``test_mode`` is 0, and that no control output is unknown after
  reset. Assertions hold every master to its beat while valid is 1 and ready is 0. A
@@ -141,7 +195,7 @@ index 55d049c..c6c01d0 100644
  With solid backgrounds the fold of a good read is 0 in every lane, so a stuck-at-0 in a
  fold or in the XORs that join the folds into the MISR input shows only on a faulty read
 diff --git a/tb/arran_tb.sv b/tb/arran_tb.sv
-index d7abd30..9b0ecbb 100644
+index d7abd30..5b50c7f 100644
 --- a/tb/arran_tb.sv
 +++ b/tb/arran_tb.sv
 @@ -128,8 +128,8 @@ module arran_tb;
@@ -365,15 +419,17 @@ index d7abd30..9b0ecbb 100644
    endtask
  
    // The partitions' input registers still hold the last packet after rst_n, so the origin
-@@ -1485,6 +1484,207 @@ module arran_tb;
+@@ -1485,6 +1484,377 @@ module arran_tb;
      frame(400);
    endtask
  
-+  // npu_rst_n alone at points of a set and of a frame. +npu_reset_points runs every point at
-+  // the end of the run, and +npu_reset_points=NAME runs only the first frame and point NAME
-+  // (a, b, c or d, or dN for cycle N of d).
++  // npu_rst_n alone at points of a set and of a frame, and npu_rst_n and rst_n one after the
++  // other. +npu_reset_points runs every point at the end of the run, and
++  // +npu_reset_points=NAME runs only the first frame and point NAME (a, b, c, d, e or f, or
++  // dN, eN or fN for one point of d, e or f).
 +  localparam int RESET_POINT_COUNT = 400;
 +  localparam int CROSSING_CYCLES = 8;
++  localparam int OVERLAP_CYCLES = 4;
 +  string reset_point_choice = "";
 +
 +  function automatic bit reset_point_chosen(string name);
@@ -416,6 +472,8 @@ index d7abd30..9b0ecbb 100644
 +
 +  task automatic npu_reset_points();
 +    string names[3] = '{"a", "b", "c"};
++    int npu_first[3] = '{-OVERLAP_CYCLES, 0, 1};
++    int core_first[4] = '{-OVERLAP_CYCLES, 0, 1, MAP_BEATS};
 +    ring_scene();
 +    foreach (names[index]) begin
 +      if (reset_point_chosen(names[index])) begin
@@ -427,27 +485,51 @@ index d7abd30..9b0ecbb 100644
 +        reset_point("d", offset);
 +      end
 +    end
++    foreach (npu_first[index]) begin
++      if (reset_point_chosen($sformatf("e%0d", npu_first[index]))) begin
++        reset_point("e", npu_first[index]);
++      end
++    end
++    foreach (core_first[index]) begin
++      if (reset_point_chosen($sformatf("f%0d", core_first[index]))) begin
++        reset_point("f", core_first[index]);
++      end
++    end
 +  endtask
 +
 +  // Each point's frames must give results, or a wrong map could go unseen
 +  task automatic reset_point(string name, int offset);
 +    int results;
++    string label;
 +    results = model.results;
++    label = name;
 +    case (name)
 +      "a": reset_at_pass_two();
 +      "b": reset_after_short_pass_two();
 +      "c": reset_in_fourth_map();
-+      default: reset_on_crossing(offset);
++      "d": reset_on_crossing(offset);
++      "e": npu_reset_then_core(offset);
++      default: core_reset_then_npu(offset);
 +    endcase
++    if (name == "d" || name == "e" || name == "f") begin
++      label = $sformatf("%s%0d", name, offset);
++    end
 +    if (model.results - results < RESET_POINT_COUNT / 4) begin
-+      fail($sformatf("bench: reset point %s%s gave %0d pass-two results", name,
-+                     name == "d" ? $sformatf("%0d", offset) : "", model.results - results));
++      fail($sformatf("bench: reset point %s gave %0d pass-two results", label,
++                     model.results - results));
 +    end
 +  endtask
 +
 +  function automatic void expect_open_set(bit open);
 +    if (set_open_at_reset != open) begin
 +      fail($sformatf("bench: a set was %sopen when npu_rst_n fell", open ? "not " : ""));
++    end
++  endfunction
++
++  function automatic void expect_discard(bit discarding);
++    if (set_discard != discarding) begin
++      fail($sformatf("bench: the rest of the set is %sdiscarded after rst_n",
++                     discarding ? "not " : ""));
 +    end
 +  endfunction
 +
@@ -570,10 +652,152 @@ index d7abd30..9b0ecbb 100644
 +    end_reset_point();
 +  endtask
 +
++  // The frame after rst_n, on the maps that the NPU sends next
++  task automatic frame_after_core_reset();
++    bit [63:0] points[$];
++    ring_scene();
++    points = scene.points(RESET_POINT_COUNT, 18 * 256);
++    push(pass_packet(1'b0));
++    push_all(points);
++    push(pass_packet(1'b1));
++    push_all(points);
++    push(pass_packet(1'b0));
++    end_reset_point();
++  endtask
++
++  // Group e: npu_rst_n alone with cameras 0 and 1 loaded and camera 2 half sent, then rst_n.
++  // A negative point number is the count of npu_clk cycles in which both are asserted, at the
++  // end of npu_rst_n, and the resets then act as one. Otherwise it is the count of beats taken
++  // between the resets, which act one after the other.
++  task automatic npu_reset_then_core(int between);
++    realtime core_fall;
++    if (between < 0) begin
++      step($sformatf("reset point e%0d: rst_n joins npu_rst_n for its last %0d npu_clk cycles",
++                     between, -between));
++    end else if (between == 0) begin
++      step("reset point e0: npu_rst_n alone, then rst_n alone one npu_clk cycle after it");
++    end else begin
++      step("reset point e1: npu_rst_n alone, one beat of the resent set, then rst_n alone");
++    end
++    queue_set('{0, 1, 2, 3});
++    wait_map_beat(2, 1024, 0.3);
++    npu_reset_begin();
++    expect_open_set(1'b1);
++
++    // The NPU offers the resent set only once rst_n has closed seg_tready, so that no beat
++    // is taken in the window of rst_n
++    if (between < 0) begin
++      #(reset_fall + RESET_NS + between * NPU_PERIOD - $realtime);
++      settle_off_edges();
++      core_reset_taken();
++      rst_n = 1'b0;
++      core_fall = $realtime;
++      #(-between * NPU_PERIOD);
++      npu_rst_n = 1'b1;
++      queue_resent_set('{0, 1, 2, 3});
++      #(core_fall + RESET_NS - $realtime);
++      rst_n = 1'b1;
++      frame_after_core_reset();
++      return;
++    end
++
++    // Nothing is taken between the resets, so nothing is discarded, and rst_n empties the
++    // record: every camera takes its resent map
++    if (between == 0) begin
++      hold_reset();
++      npu_rst_n = 1'b1;
++      #(NPU_PERIOD);
++      core_reset_begin();
++      expect_discard(1'b0);
++      reset_fall = $realtime;
++      npu_window();
++      queue_resent_set('{0, 1, 2, 3});
++      hold_reset();
++      rst_n = 1'b1;
++      frame_after_core_reset();
++      return;
++    end
++
++    // The first beat of the resent set opens it, although the record drops that beat, so
++    // rst_n discards the rest of it and the next set is used
++    npu_reset_end('{0, 1, 2, 3});
++    wait_map_beat(0, 1, 0.3);
++    core_reset();
++    expect_discard(1'b1);
++    queue_set('{3, 2, 1, 0});
++    frame_after_core_reset();
++  endtask
++
++  // Group f: rst_n alone in a set whose maps of cameras 0 and 1 were taken, then npu_rst_n. The
++  // point numbers are those of group e, and both asserted together are at the end of rst_n.
++  // In f2048 rst_n falls between sets, and camera 1's map of the next set is taken before
++  // npu_rst_n, so camera 1 keeps that map.
++  task automatic core_reset_then_npu(int between);
++    bit [63:0] points[$];
++    realtime core_fall;
++    if (between < 0) begin
++      step($sformatf("reset point f%0d: npu_rst_n joins rst_n for its last %0d npu_clk cycles",
++                     between, -between));
++    end else if (between == 0) begin
++      step("reset point f0: rst_n alone in a set, then npu_rst_n alone one npu_clk cycle later");
++    end else if (between == 1) begin
++      step("reset point f1: rst_n alone in a set, one beat of its next map, then npu_rst_n alone");
++    end else begin
++      step("reset point f2048: rst_n alone between sets, one map, then npu_rst_n alone");
++    end
++
++    if (between == MAP_BEATS) begin
++      core_reset();
++      expect_discard(1'b0);
++      ring_scene();
++      points = scene.points(RESET_POINT_COUNT, 18 * 256);
++      push(pass_packet(1'b0));
++      push_all(points);
++      void'(queue_map(1, MAP_RANDOM));
++      wait_maps_sent();
++      npu_reset_begin();
++      expect_open_set(1'b1);
++      npu_reset_end('{1, 3, 0, 2});
++      push(pass_packet(1'b1));
++      push_all(points);
++      push(pass_packet(1'b0));
++      end_reset_point();
++      return;
++    end
++
++    // npu_rst_n clears the discard that rst_n started, and the resent set is taken whole
++    void'(queue_map(0, MAP_RANDOM));
++    void'(queue_map(1, MAP_RANDOM));
++    if (between < 0) begin
++      void'(queue_map(2, MAP_RANDOM));
++      void'(queue_map(3, MAP_RANDOM));
++      wait_map_beat(2, 1024, 0.7);
++      core_reset_begin();
++      core_fall = $realtime;
++      #(core_fall + RESET_NS + between * NPU_PERIOD - $realtime);
++      npu_reset_begin();
++      #(reset_fall - between * NPU_PERIOD - $realtime);
++      rst_n = 1'b1;
++    end else begin
++      wait_maps_sent();
++      core_reset();
++      if (between == 0) begin
++        #(NPU_PERIOD);
++      end else begin
++        void'(queue_map(2, MAP_RANDOM));
++        wait_map_beat(2, 1, 0.3);
++      end
++      npu_reset_begin();
++    end
++    expect_open_set(1'b1);
++    npu_reset_end('{0, 1, 2, 3});
++    frame_after_core_reset();
++  endtask
++
    // Review cases on points
    function automatic void check_straddle(bit [63:0] dropped, bit [63:0] kept, int origin_x,
                                           int origin_y);
-@@ -2267,10 +2467,16 @@ module arran_tb;
+@@ -2267,10 +2637,16 @@ module arran_tb;
      end
      expected_histogram = histogram_signature(mismatches);
  
