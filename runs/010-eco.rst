@@ -185,6 +185,61 @@ Own checks on the ECO'd top
 * ``tests/check_targets.py`` with the ECO'd top (``make eco-targets``): every target passes,
   the top's chains 794 to 812 flops (2.2% spread).
 
+Resets one after the other (DR-23)
+----------------------------------
+
+The ECO bench's reset points ``e`` and ``f`` assert both resets, overlapping by four
+``npu_clk`` cycles or one after the other with nothing, one beat or one map taken between
+them (``tb/README.rst`` of the patched copy). We ran each point alone on the patched RTL in
+the simulator, then the whole ``+test=mapsets +seed=1 +npu_reset_points`` run as the ECO's
+design description lists it, and the same in Verilator. Every run passes, with the same
+simulated time in both simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Maps used after the resets
+     - Simulated
+     - Result
+   * - ``e-4``
+     - resent set, whole
+     - 56,993 ns
+     - pass
+   * - ``e0``
+     - resent set, whole
+     - 56,999 ns
+     - pass
+   * - ``e1``
+     - next set, the rest of the resent set discarded
+     - 67,249 ns
+     - pass
+   * - ``f-4``, ``f0``, ``f1``
+     - resent set, whole
+     - 56,990, 55,713 and 55,719 ns
+     - pass
+   * - ``f2048``
+     - camera 1's first map, the other resent maps
+     - 53,154 ns
+     - pass
+   * - Whole run, points ``a`` to ``f``
+     - as listed for each point
+     - 936,529 ns (636 us before)
+     - pass, 4.0 s in the simulator, 8.2 s in Verilator
+
+The whole run ends with these lines::
+
+   898014.966 ns, clk cycle 952296: reset point f2048: rst_n alone between sets, one map, then npu_rst_n alone
+   mapsets: 55680 packets, 54003 points, 12929 results, 18210 occluded, 0 saturated, 289 maps counted, 68 readouts
+   BENCH PASS
+
+A trace of the reset ports and of ``u_map_path.u_npu``'s ``discard`` and ``taken``, kept out
+of the bench, showed what each point is meant to reach: four ``npu_clk`` edges with both
+resets low in ``e-4`` and ``f-4``, one cycle and no beat between the resets in ``e0`` and
+``f0``, ``discard`` rising after ``rst_n`` in ``e1`` and falling at the end of the resent
+set, and ``taken`` holding camera 1 across ``npu_rst_n`` in ``f2048`` while the record drops
+its resent copy. The other eleven runs of the description pass on the new bench as well.
+
 Not done
 --------
 
