@@ -240,6 +240,42 @@ resets low in ``e-4`` and ``f-4``, one cycle and no beat between the resets in `
 set, and ``taken`` holding camera 1 across ``npu_rst_n`` in ``f2048`` while the record drops
 its resent copy. The other eleven runs of the description pass on the new bench as well.
 
+To see that the points can fail, we ran them on two hand mutants of ``bpu_map_npu`` in a
+scratch copy of the patched RTL. In the first, the record is cleared only while both resets
+are asserted, so that power-up and overlapping resets still clear it but ``rst_n`` alone does
+not. In the second, ``set_open`` follows kept beats only, so a beat that the record drops
+does not open a set. Both pass the mapsets run without reset points, points ``a`` to ``d``,
+the three ``resets`` runs and ``review_maps``, the runs that asserted resets in a set before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Points that fail
+     - First failing line
+   * - Record not cleared by ``rst_n`` alone
+     - ``e0``, ``f0``, ``f1``
+     - ``e0`` alone: ``ERROR at 36999.858 ns (clk cycle 39236): readout 1 beat 112 (row 1
+       column 48): got 0000000001000000 expected 0001000000000000``. Whole run:
+       ``ERROR at 723494.899 ns (clk cycle 767227): pt_tready held 0 for 40000 cycles with
+       packet 000000f2fd79eef4``, in ``e0``.
+   * - ``set_open`` raised by kept beats only
+     - ``e1``
+     - ``e1`` alone: ``ERROR at 59495.594 ns (clk cycle 63092): pt_tready held 0 for 40000
+       cycles with packet 0000009708a4fb54``. Whole run: ``ERROR at 765841.257 ns (clk cycle
+       812133): pt_tready held 0 for 40000 cycles with packet 00000024ee74fd99``, in ``e1``.
+
+The first mutant passes ``e-4`` and ``f-4``, where both resets clear the record, ``e1``,
+where the end of the discarded set clears it, and ``f2048``, where it was empty when
+``rst_n`` fell.
+
+On release 1.0's ``rtl/`` with the patched bench, points ``e-4`` to ``f1`` pass, because
+after ``rst_n`` both tops take the same maps. ``f2048`` fails with ``readout 1
+beat 2202 (row 34 column 26): got 0100000000000001 expected 0000000000000002``: release 1.0
+flushes the queue on ``npu_rst_n`` and loads camera 1 again from the resent set. Release 1.0
+allowed that ``npu_rst_n``, which falls in pass one, and specified the resent set as taken
+whole, so the failure is the change of rule that the ECO makes, not a fault of the release.
+
 Not done
 --------
 
