@@ -211,8 +211,13 @@ bench run or flow run that shows the fix holds. Bench runs are named by their pl
      - :doc:`interface`, "Resets": overlap means both asserted together for four
        ``npu_clk`` cycles; resets that do not overlap act one after the other on the beats
        taken between them.
-     - Not covered by a bench step. Every run asserts the two resets either together or
-       far apart.
+     - ``+test=mapsets +npu_reset_points`` (ECO bench), points e and f: ``npu_rst_n`` then
+       ``rst_n`` (e) and ``rst_n`` then ``npu_rst_n`` (f), overlapping by four ``npu_clk``
+       cycles (e-4, f-4, the resent set taken whole) or one after the other with nothing
+       (e0, f0), one beat (e1, f1) or one map (f2048) taken between them, each followed by
+       two whole frames. e1 is this case: the rest of the resent set is discarded and the
+       next set used. In f2048 camera 1 keeps the map it took after ``rst_n``. A record that
+       ``rst_n`` alone does not clear fails e0, f0 and f1 (``runs/010-eco.rst``).
    * - DR-24
      - Setting and clearing the record on one beat (a kept fourth map) had no stated
        priority. If setting won, a camera was carried into the next set and lost its map.

@@ -50,7 +50,7 @@ DR-22 to DR-27 of ``doc/design_review.rst``: the write side of the queue that ``
 must not reset, resets that follow each other without overlapping, the priority of the
 record's clear, both resets after scan, the count of removed registers and the chain order,
 and three documents that still described release 1.0. Each is fixed in the plan or the
-interface; DR-23 has no bench step.
+interface. DR-23 had no bench step until reset points e and f (below).
 
 The netlist difference
 ----------------------
@@ -297,5 +297,7 @@ Not done
 * The hand-off set of the ECO'd top is written by ``make eco-handoff`` (its LEF equals the
   released top's), but release 1.1 (``make signoff`` in a fresh clone, then the release runs
   of all three configurations) is not made.
-* DR-23 (resets one after the other without overlapping) has no bench step.
+* Reset points e and f (DR-23) have run on the patched RTL only, not on the ECO'd netlist
+  and not in a sign-off run. Overlaps of one to three ``npu_clk`` cycles have no specified
+  outcome and are not run.
 
