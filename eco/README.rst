@@ -1,5 +1,5 @@
 ECO 1: ``npu_rst_n`` alone at any point of a frame
-=================================================
+==================================================
 
 Release 1.0 (commit a1b4b20) carries DR-18 of :doc:`../doc/design_review` as an integration
 rule: ``npu_rst_n`` must not be asserted alone from the pass packet that starts a frame's
