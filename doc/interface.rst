@@ -226,9 +226,9 @@ Resets
    * - ``npu_rst_n``
      - 16 cycles of ``npu_clk`` (20 ns), with ``clk`` and ``npu_clk`` running
      - Cuts the map that was being sent. Every beat already taken on ``seg_*`` stays in
-       the map queue and is delivered, except beats of a map that the NPU side drops. Keeps the record of the cameras whose whole map of
-       the open set was taken, every map-loaded flag, points, the histogram and the
-       configuration.
+       the map queue and is delivered, except beats that the NPU side drops or discards.
+       Keeps the record of the cameras whose whole map of the open set was taken, every
+       map-loaded flag, points, the histogram and the configuration.
    * - ``tap_trst_n``
      - 2 cycles of ``tap_tck`` (40 ns)
      - Resets the TAP controller, its instruction and mode register asynchronously.
@@ -238,7 +238,11 @@ While a domain is in reset no port behind it accepts a transfer: ``pt_tready`` a
 ``hist_tvalid`` are 0 while ``rst_n`` is asserted (and ``pt_tready`` until the hardware
 clear ends), and ``seg_tready`` is 0 while either reset is asserted. Because ``rst_n``
 reaches the NPU side through a synchronizer, ``seg_tready`` can stay 1 for up to three
-``npu_clk`` cycles after ``rst_n`` falls. Beats taken in that window are dropped.
+``npu_clk`` cycles after ``rst_n`` falls. Beats taken in that window are dropped with the
+flush, but the NPU side counts them as taken, and the NPU goes on from the beat after them.
+A set whose first beat is taken in the window is open when ``rst_n`` acts, so the rest of it
+is discarded. A set whose last beat is taken there has ended, and the next set is taken
+normally.
 
 After a reset the NPU side handles the stream as follows.
 
@@ -272,12 +276,18 @@ At power-up and after scan, ``rst_n`` and ``npu_rst_n`` must both be asserted, b
 scan leaves both at any value. The two resets overlap when both are asserted together for
 at least four ``npu_clk`` cycles, in either order. Then the map queue is flushed, the record
 is cleared and nothing is discarded: the NPU sends the open set again, every map of it is
-taken, and the frame starts again. Resets that do not overlap act one after the other, each
-as described above for it alone, on the beats taken on ``seg_*`` between them. For example,
+taken, and the frame starts again. Resets asserted together for one to three ``npu_clk``
+cycles have the same outcome, because ``seg_tready`` stays 0 from the end of the first
+reset's window until both have ended, so no beat is taken between them. Resets that are
+not asserted together act one after the other, each as described above for it alone, on
+the beats taken on ``seg_*`` between them. For example,
 ``npu_rst_n`` alone, one beat of the resent set, and then ``rst_n`` alone discard the rest
 of that set. The window in which ``seg_tready`` can stay 1 after a reset is asserted
 applies to ``npu_rst_n`` as well, and beats taken in it are delivered and count towards
-the set.
+the set. While a discard that ``rst_n`` alone started is running, beats taken in the window
+of ``npu_rst_n`` are discarded, and they still count. If one of them is the last beat of the
+set, the set has ended and the NPU goes on with the next set. Otherwise it sends the set
+again, which is taken whole, since ``rst_n`` has cleared the record.
 
 A reset shorter than its minimum length has no specified outcome. Both clocks must run
 during ``rst_n`` and ``npu_rst_n``. ``rst_n`` is required after BIST and before functional

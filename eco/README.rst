@@ -35,7 +35,9 @@ beats are taken, and is cleared when a set's fourth whole map is counted and by 
 
 * The queue is not flushed. Every beat already taken on ``seg_*`` (including the up to
   three beats of the reset window) is delivered, in order, as before the reset, unless it
-  belongs to a map that the NPU side drops.
+  belongs to a map that the NPU side drops, or a discard that ``rst_n`` alone started is
+  still running. Such a discarded beat still counts, so a set that ends in the window of
+  ``npu_rst_n`` is not sent again.
 * The map that was being sent is cut where it stood. Its beats go to its camera, which
   does not count it (it has no last beat on beat 2,048) and drops it when that camera's
   next map begins with a first beat.
@@ -56,8 +58,11 @@ discarded on the NPU side, the partitions are cleared) and also clears ``taken``
 the two resets overlap, in either order, ``rst_n`` clears ``taken`` and flushes the queue,
 ``npu_rst_n`` clears the discard, and the NPU sends the open set again, which is taken
 whole: the frame starts again, as in release 1.0. The resets overlap when both are asserted
-together for at least four ``npu_clk`` cycles. Resets that do not overlap act one after the
-other on the beats taken between them (DR-23).
+together for at least four ``npu_clk`` cycles. One to three such cycles give the same
+outcome, since ``seg_tready`` stays 0 until both have ended. Resets that are not asserted
+together act one after the other on the beats taken between them (DR-23). A beat taken in
+the window of ``rst_n`` is flushed, but it counts on the NPU side as any other: a set that it
+opens is discarded, and a set that it ends is over.
 
 A side effect, stated in :doc:`../doc/interface`: a second whole map for one camera within
 one set is dropped rather than stalling the queue. The NPU must still send one map per
