@@ -134,10 +134,13 @@ and the refusal of ``npu_rst_n`` alone in the DR-18 window goes. It adds reset p
 ECO's run list turns on: right after the pass packet that starts pass two, the DR-18 case,
 the middle of a fourth map, and each ``npu_clk`` cycle around a set's last beat and its
 crossing into ``clk``. Points e and f assert both resets in either order (DR-23),
-overlapping by four ``npu_clk`` cycles or one after the other with nothing, one beat or one
-map taken between them. Each point is followed by the maps that the NPU sends next, with
-other images for a resent set so that the readouts show which copy each camera used, and
-two whole frames. The model package
+together for one to four ``npu_clk`` cycles or one after the other with nothing, one beat or
+one map taken between them. Points g let the window of ``rst_n`` take the first or the last
+beat of a set, and points h let the window of ``npu_rst_n`` take the last beat of a map of a
+set that ``rst_n`` is discarding. The bench counts a beat taken in the window of ``rst_n``
+as the RTL does, and no longer refuses one that may open a set. Each point is followed by
+the maps that the NPU sends next, with other images for a resent set so that the readouts
+show which copy each camera used, and two whole frames. The model package
 (``model/arran_model_pkg.sv``) takes maps one by one as the bench gives them and needs no
 change.
 

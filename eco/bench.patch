@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index e2a0d95..7b5edc4 100644
+index 0f38e71..a36d34b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -22,15 +22,21 @@ Every packet that ``pt_tready`` takes is queued for the model. When a readout st
@@ -46,17 +46,17 @@ index e2a0d95..7b5edc4 100644
  
  The macro models take stuck read bits from a plusarg, so that a run can give BIST faulty
  macros without reaching into the design. ``+fakeram_stuck_bit=BITS,VALUE,PATH`` holds the
-@@ -83,7 +90,8 @@ Runs
- ----
+@@ -84,7 +91,8 @@ Runs
  
  Times are the simulated time and the wall time of one run on the RTL, measured with
--Verilator on this machine. All twelve runs take about 7 seconds together.
-+Verilator on this machine. The twelve runs take about 8 seconds together, and about 16
-+with the reset-point run added.
+ Verilator on this machine. The simulated times are those of the partition's sign-off bench
+-check in the release 1.1 build (``runs/011-release.rst``). All twelve runs take about 7 seconds together.
++check in the release 1.1 build (``runs/011-release.rst``). The twelve runs take about 8
++seconds together, and about 22 with the reset-point run added.
  
  .. list-table::
     :header-rows: 1
-@@ -134,7 +142,8 @@ Verilator on this machine. All twelve runs take about 7 seconds together.
+@@ -135,7 +143,8 @@ check in the release 1.1 build (``runs/011-release.rst``). All twelve runs take
       - 0.6 s each
     * - ``+test=mapsets +seed=1``
       - The first set of maps after power-up used whole. ``npu_rst_n`` with cameras 0 and 1
@@ -66,18 +66,18 @@ index e2a0d95..7b5edc4 100644
         place, the rest of the set dropped and the next set used whole. Maps of cameras 0
         to 2, a pass two of three points that partitions 0 to 2 finish while camera 3 has no
         map, then both resets at beat 1,024 of camera 3's map, the set sent again and a
-@@ -142,6 +151,10 @@ Verilator on this machine. All twelve runs take about 7 seconds together.
+@@ -143,6 +152,10 @@ check in the release 1.1 build (``runs/011-release.rst``). All twelve runs take
         partitions' input registers, and a frame on the reset grid.
       - 99 us
       - 0.7 s
 +   * - ``+test=mapsets +seed=1 +npu_reset_points``
 +     - The mapsets run, then the reset points (below).
-+     - 937 us
-+     - 8.2 s
++     - 1,373 us
++     - 13.7 s
     * - ``+test=review_points +seed=1``
       - Points on all four lanes of one z-buffer word back to back in all 24 orders, one
         lane again and again, then pass two at depth + 64 (visible) and + 65 (occluded).
-@@ -176,6 +189,103 @@ Verilator on this machine. All twelve runs take about 7 seconds together.
+@@ -177,6 +190,130 @@ check in the release 1.1 build (``runs/011-release.rst``). All twelve runs take
       - 71 to 92 us
       - 0.7 s each
  
@@ -125,15 +125,15 @@ index e2a0d95..7b5edc4 100644
 +after it was taken, and ``map_loaded`` rises about 6.1 cycles after it, so ``d8`` falls well
 +after the beat has reached its partition.
 +
-+Points ``e`` and ``f`` assert both resets, each for its minimum length, either overlapping
++Points ``e`` and ``f`` assert both resets, each for its minimum length, either together
 +or one after the other (Arran-BPU interface, section Resets). Group ``e`` asserts
 +``npu_rst_n`` first, at beat 1,024 of camera 2's map with cameras 0 and 1 loaded, and
 +group ``f`` asserts ``rst_n`` first. The number of a point is the count of beats taken
 +between the two resets, or, when negative, the count of ``npu_clk`` cycles in which both are
-+asserted. Four such cycles make an overlap, and the two resets then act as one. With no
-+common cycle they act one after the other, on the beats taken between them. Every
-+point is followed by a frame on the maps that the NPU sends next, then by two whole frames
-+on new sets, as for the other points.
++asserted. Four such cycles make an overlap, and one to three have the same outcome: the two
++resets act as one. With no common cycle they act one after the other, on the beats taken
++between them. Every point is followed by a frame on the maps that the NPU sends next, then
++by two whole frames on new sets, as for the other points.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -141,8 +141,8 @@ index e2a0d95..7b5edc4 100644
 +   * - Point
 +     - Resets
 +     - Maps used in the frame after them
-+   * - ``e-4``
-+     - ``rst_n`` falls four ``npu_clk`` cycles before ``npu_rst_n`` rises
++   * - ``e-4`` to ``e-1``
++     - ``rst_n`` falls four to one ``npu_clk`` cycles before ``npu_rst_n`` rises
 +     - The resent set, whole. Its first beat is offered after ``npu_rst_n`` rises, while
 +       ``rst_n`` still holds ``seg_tready`` at 0.
 +   * - ``e0``
@@ -155,9 +155,9 @@ index e2a0d95..7b5edc4 100644
 +       is camera 0's, which the record drops, but it opens the set.
 +     - The next set, sent in the order 3, 2, 1, 0. ``rst_n`` discards the rest of the
 +       resent set.
-+   * - ``f-4``
++   * - ``f-4`` to ``f-1``
 +     - ``rst_n`` at beat 1,024 of camera 2's map, with cameras 0 and 1 whole, and
-+       ``npu_rst_n`` falls four ``npu_clk`` cycles before ``rst_n`` rises
++       ``npu_rst_n`` falls four to one ``npu_clk`` cycles before ``rst_n`` rises
 +     - The resent set, whole
 +   * - ``f0``
 +     - ``rst_n`` with the maps of cameras 0 and 1 of a set taken and the NPU idle, then
@@ -165,7 +165,8 @@ index e2a0d95..7b5edc4 100644
 +     - The resent set, whole: ``npu_rst_n`` ends the discard that ``rst_n`` started
 +   * - ``f1``
 +     - As ``f0``, but ``npu_rst_n`` falls right after the first beat of camera 2's map is
-+       taken, which is discarded
++       taken, which is discarded. The window of ``npu_rst_n`` takes the second beat, which
++       is discarded too.
 +     - The resent set, whole
 +   * - ``f2048``
 +     - ``rst_n`` between sets, so nothing is discarded, then camera 1's map of the next set
@@ -173,15 +174,41 @@ index e2a0d95..7b5edc4 100644
 +     - Camera 1's first map, and the resent maps of cameras 3, 0 and 2. The resent set
 +       comes in the order 1, 3, 0, 2, and the record drops camera 1's copy.
 +
-+Overlaps of one to three ``npu_clk`` cycles have no specified outcome, and no point uses
-+them. No point lets the NPU offer a beat in the window of ``rst_n`` unless a set was already
-+started, because the interface does not say whether such a beat, which is dropped, starts
-+a set.
++Points ``g`` and ``h`` let the window of a reset take a beat: the reset falls 0.3 ns after
++the falling edge of ``npu_clk`` on which the beat is offered, and the next rising edge takes
++it. The number of a point is the place of that beat in its set of 8,192 (the set is sent
++in the order 0, 1, 2, 3). The beat counts as taken on the NPU side, although the flush or
++the discard drops it. Each point is followed by a frame and two whole frames, as above.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Point
++     - Resets
++     - Maps used in the frame after them
++   * - ``g0``
++     - ``rst_n`` alone between sets, as the first beat of the next set is offered. The
++       window takes beats 0 and 1, which open the set.
++     - The next set, sent in the order 3, 2, 1, 0. The NPU goes on from beat 2, and the
++       rest of the opened set is discarded.
++   * - ``g8191``
++     - ``rst_n`` alone as the last beat of a set is offered. The window takes it, and the
++       set has ended.
++     - The next set, sent in the order 3, 2, 1, 0, and nothing is discarded
++   * - ``h6143``
++     - ``rst_n`` alone with the maps of cameras 0 and 1 of a set taken, then the rest of the
++       set, and ``npu_rst_n`` as camera 2's last beat is offered. The window takes that
++       beat while the discard runs, so camera 2 must not enter the record.
++     - The resent set, whole
++   * - ``h8191``
++     - As ``h6143``, but ``npu_rst_n`` falls as camera 3's last beat is offered, which
++       ends the discarded set
++     - The next set, sent in the order 3, 2, 1, 0
 +
  The front-end sweep gives every camera the same matrix, whose depth is about ``2x`` and
  whose focal coefficients grow with the depth range, so that points reach both image borders
  at every position of the leading one of ``d`` (7 to 15). At each position it sends random
-@@ -197,9 +307,9 @@ is 0 from the fourth ``npu_clk`` cycle of either reset, that ``pt_tready`` rises
+@@ -198,9 +335,9 @@ is 0 from the fourth ``npu_clk`` cycle of either reset, that ``pt_tready`` rises
  310 cycles of ``rst_n`` rising, that ``tap_tdo`` is 0 outside Shift-IR and Shift-DR, that
  ``scan_out`` is 0 while ``test_mode`` is 0, and that no control output is unknown after
  reset. Assertions hold every master to its beat while valid is 1 and ready is 0. A
@@ -195,7 +222,7 @@ index e2a0d95..7b5edc4 100644
  With solid backgrounds the fold of a good read is 0 in every lane, so a stuck-at-0 in a
  fold or in the XORs that join the folds into the MISR input shows only on a faulty read
 diff --git a/tb/arran_tb.sv b/tb/arran_tb.sv
-index d7abd30..5b50c7f 100644
+index d7abd30..13c7247 100644
 --- a/tb/arran_tb.sv
 +++ b/tb/arran_tb.sv
 @@ -128,8 +128,8 @@ module arran_tb;
@@ -248,7 +275,19 @@ index d7abd30..5b50c7f 100644
        take_beat();
      end
    end
-@@ -604,22 +604,24 @@ module arran_tb;
+@@ -589,8 +589,11 @@ module arran_tb;
+       packet_job = npu_current;
+       packet_spoiled = set_discard;
+     end
++    // A beat taken in the window of rst_n is flushed, but it moves the NPU side's set
++    // state as any other, so a set that it leaves open is discarded
+     if (!rst_n) begin
+       packet_spoiled = 1'b1;
++      set_discard = 1'b1;
+     end
+     set_started = 1'b1;
+     seg_beat++;
+@@ -604,22 +607,24 @@ module arran_tb;
        return;
      end
  
@@ -281,7 +320,7 @@ index d7abd30..5b50c7f 100644
      end
    endfunction
  
-@@ -634,7 +636,7 @@ module arran_tb;
+@@ -634,7 +639,7 @@ module arran_tb;
      model.reset();
      stream_pass_two = 1'b0;
      pass_twos_begun = 0;
@@ -290,7 +329,7 @@ index d7abd30..5b50c7f 100644
      if (set_started) begin
        set_discard = 1'b1;
        packet_spoiled = 1'b1;
-@@ -643,30 +645,28 @@ module arran_tb;
+@@ -643,36 +648,31 @@ module arran_tb;
      test_mode_possible = 1'b0;
    endfunction
  
@@ -333,6 +372,12 @@ index d7abd30..5b50c7f 100644
  
    task automatic core_reset_begin();
      settle_off_edges();
+-    if (!set_started && npu_busy) begin
+-      fail("bench sequencing: rst_n alone while a first map beat may be in the window");
+-    end
+     core_reset_taken();
+     rst_n = 1'b0;
+   endtask
 @@ -683,18 +683,11 @@ module arran_tb;
      rst_n = 1'b1;
    endtask
@@ -419,17 +464,18 @@ index d7abd30..5b50c7f 100644
    endtask
  
    // The partitions' input registers still hold the last packet after rst_n, so the origin
-@@ -1485,6 +1484,377 @@ module arran_tb;
+@@ -1485,6 +1484,482 @@ module arran_tb;
      frame(400);
    endtask
  
-+  // npu_rst_n alone at points of a set and of a frame, and npu_rst_n and rst_n one after the
-+  // other. +npu_reset_points runs every point at the end of the run, and
-+  // +npu_reset_points=NAME runs only the first frame and point NAME (a, b, c, d, e or f, or
-+  // dN, eN or fN for one point of d, e or f).
++  // npu_rst_n alone at points of a set and of a frame, npu_rst_n and rst_n one after the
++  // other, and beats taken in the window of a reset. +npu_reset_points runs every point at
++  // the end of the run, and +npu_reset_points=NAME runs only the first frame and point NAME
++  // (a letter from a to h, or a letter and number such as d3 or f-1 for one point).
 +  localparam int RESET_POINT_COUNT = 400;
 +  localparam int CROSSING_CYCLES = 8;
 +  localparam int OVERLAP_CYCLES = 4;
++  localparam int SET_BEATS = 4 * MAP_BEATS;
 +  string reset_point_choice = "";
 +
 +  function automatic bit reset_point_chosen(string name);
@@ -472,8 +518,10 @@ index d7abd30..5b50c7f 100644
 +
 +  task automatic npu_reset_points();
 +    string names[3] = '{"a", "b", "c"};
-+    int npu_first[3] = '{-OVERLAP_CYCLES, 0, 1};
-+    int core_first[4] = '{-OVERLAP_CYCLES, 0, 1, MAP_BEATS};
++    int npu_first[6] = '{-OVERLAP_CYCLES, -3, -2, -1, 0, 1};
++    int core_first[7] = '{-OVERLAP_CYCLES, -3, -2, -1, 0, 1, MAP_BEATS};
++    int core_window[2] = '{0, SET_BEATS - 1};
++    int npu_window_in_discard[2] = '{3 * MAP_BEATS - 1, SET_BEATS - 1};
 +    ring_scene();
 +    foreach (names[index]) begin
 +      if (reset_point_chosen(names[index])) begin
@@ -495,6 +543,16 @@ index d7abd30..5b50c7f 100644
 +        reset_point("f", core_first[index]);
 +      end
 +    end
++    foreach (core_window[index]) begin
++      if (reset_point_chosen($sformatf("g%0d", core_window[index]))) begin
++        reset_point("g", core_window[index]);
++      end
++    end
++    foreach (npu_window_in_discard[index]) begin
++      if (reset_point_chosen($sformatf("h%0d", npu_window_in_discard[index]))) begin
++        reset_point("h", npu_window_in_discard[index]);
++      end
++    end
 +  endtask
 +
 +  // Each point's frames must give results, or a wrong map could go unseen
@@ -509,9 +567,11 @@ index d7abd30..5b50c7f 100644
 +      "c": reset_in_fourth_map();
 +      "d": reset_on_crossing(offset);
 +      "e": npu_reset_then_core(offset);
-+      default: core_reset_then_npu(offset);
++      "f": core_reset_then_npu(offset);
++      "g": core_reset_on_offer(offset);
++      default: npu_reset_in_discard(offset);
 +    endcase
-+    if (name == "d" || name == "e" || name == "f") begin
++    if (name != "a" && name != "b" && name != "c") begin
 +      label = $sformatf("%s%0d", name, offset);
 +    end
 +    if (model.results - results < RESET_POINT_COUNT / 4) begin
@@ -671,9 +731,14 @@ index d7abd30..5b50c7f 100644
 +  // between the resets, which act one after the other.
 +  task automatic npu_reset_then_core(int between);
 +    realtime core_fall;
++    string unit;
++    unit = "cycles";
++    if (between == -1) begin
++      unit = "cycle";
++    end
 +    if (between < 0) begin
-+      step($sformatf("reset point e%0d: rst_n joins npu_rst_n for its last %0d npu_clk cycles",
-+                     between, -between));
++      step($sformatf("reset point e%0d: rst_n joins npu_rst_n for its last %0d npu_clk %s",
++                     between, -between, unit));
 +    end else if (between == 0) begin
 +      step("reset point e0: npu_rst_n alone, then rst_n alone one npu_clk cycle after it");
 +    end else begin
@@ -735,9 +800,14 @@ index d7abd30..5b50c7f 100644
 +  task automatic core_reset_then_npu(int between);
 +    bit [63:0] points[$];
 +    realtime core_fall;
++    string unit;
++    unit = "cycles";
++    if (between == -1) begin
++      unit = "cycle";
++    end
 +    if (between < 0) begin
-+      step($sformatf("reset point f%0d: npu_rst_n joins rst_n for its last %0d npu_clk cycles",
-+                     between, -between));
++      step($sformatf("reset point f%0d: npu_rst_n joins rst_n for its last %0d npu_clk %s",
++                     between, -between, unit));
 +    end else if (between == 0) begin
 +      step("reset point f0: rst_n alone in a set, then npu_rst_n alone one npu_clk cycle later");
 +    end else if (between == 1) begin
@@ -794,10 +864,90 @@ index d7abd30..5b50c7f 100644
 +    frame_after_core_reset();
 +  endtask
 +
++  // Waits until a beat of a set sent in the order 0, 1, 2, 3 is offered on seg_*, then a
++  // fraction of a cycle. The beat is then taken on the next rising edge of npu_clk.
++  task automatic wait_set_offer(int set_beat, real phase);
++    int camera;
++    int beat;
++    int waited;
++    camera = set_beat / MAP_BEATS;
++    beat = set_beat % MAP_BEATS;
++    waited = 0;
++    forever begin
++      @(negedge npu_clk);
++      #(phase);
++      if (npu_busy && seg_tvalid && npu_current.camera == camera &&
++          (beat == 0 ? packet_job != npu_current
++                     : packet_job == npu_current && seg_beat == beat)) begin
++        return;
++      end
++      waited++;
++      if (waited == 60000) begin
++        fail($sformatf("beat %0d of camera %0d was never offered", beat, camera));
++        return;
++      end
++    end
++  endtask
++
++  // Group g: rst_n alone as a beat of a set is offered, so that its window takes that beat.
++  // The point number is the beat's place in the set. The beat is flushed but counts as taken:
++  // beat 0 opens the set, whose rest is then discarded, and beat 8,191 ends it.
++  task automatic core_reset_on_offer(int set_beat);
++    if (set_beat == 0) begin
++      step("reset point g0: rst_n alone as the first beat of a set is offered");
++    end else begin
++      step("reset point g8191: rst_n alone as the last beat of a set is offered");
++    end
++    if (set_started) begin
++      fail("bench: a set is open before reset point g");
++    end
++    queue_set('{0, 1, 2, 3});
++    wait_set_offer(set_beat, 0.3);
++    core_reset();
++    expect_discard(set_beat == 0);
++    queue_set('{3, 2, 1, 0});
++    frame_after_core_reset();
++  endtask
++
++  // Group h: rst_n alone in a set whose maps of cameras 0 and 1 were taken, then npu_rst_n
++  // as a beat of the discarded rest of the set is offered, so that its window takes that
++  // beat. The beat is discarded but counts. Beat 6,143 ends camera 2's map, which must not
++  // enter the record, and the set is sent again. Beat 8,191 ends the set, and the next set
++  // follows.
++  task automatic npu_reset_in_discard(int set_beat);
++    int ended;
++    string beat_text;
++    beat_text = "camera 2's map is offered";
++    if (set_beat == SET_BEATS - 1) begin
++      beat_text = "camera 3's map ends the set";
++    end
++    step($sformatf("reset point h%0d: rst_n alone in a set, then npu_rst_n as beat %0d of %s",
++                   set_beat, set_beat % MAP_BEATS, beat_text));
++    void'(queue_map(0, MAP_RANDOM));
++    void'(queue_map(1, MAP_RANDOM));
++    wait_maps_sent();
++    core_reset();
++    expect_discard(1'b1);
++    void'(queue_map(2, MAP_RANDOM));
++    void'(queue_map(3, MAP_RANDOM));
++    wait_set_offer(set_beat, 0.3);
++    ended = maps_ended;
++    npu_reset_begin();
++    if (maps_ended != ended + 1) begin
++      fail("bench: the window of npu_rst_n did not take the last beat of the map");
++    end
++    expect_open_set(set_beat != SET_BEATS - 1);
++    npu_reset_end('{0, 1, 2, 3});
++    if (!set_open_at_reset) begin
++      queue_set('{3, 2, 1, 0});
++    end
++    frame_after_core_reset();
++  endtask
++
    // Review cases on points
    function automatic void check_straddle(bit [63:0] dropped, bit [63:0] kept, int origin_x,
                                           int origin_y);
-@@ -2267,10 +2637,16 @@ module arran_tb;
+@@ -2267,10 +2742,16 @@ module arran_tb;
      end
      expected_histogram = histogram_signature(mismatches);
  
