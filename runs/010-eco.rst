@@ -276,6 +276,106 @@ flushes the queue on ``npu_rst_n`` and loads camera 1 again from the resent set.
 allowed that ``npu_rst_n``, which falls in pass one, and specified the resent set as taken
 whole, so the failure is the change of rule that the ECO makes, not a fault of the release.
 
+Short overlaps and beats taken in a reset's window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three cases were still open in the interface: both resets asserted together for one to
+three ``npu_clk`` cycles, a beat taken in the window of ``rst_n``, and a beat taken in the
+window of ``npu_rst_n`` while a discard that ``rst_n`` alone started is running. We worked
+each out from the patched ``bpu_map_npu`` and ``bpu_reset_ctrl``. Both resets reach the NPU
+side through two-flop synchronizers on the same ``npu_clk``, so ``rst_core_npu_n`` and
+``rst_npu_n`` keep the order and spacing of the pins to the cycle. ``rst_core_npu_n`` falls on
+the second rising edge after ``rst_n`` falls, so the two edges before it (E1 and E2 below)
+can still take beats.
+
+* Asserted together for one to three cycles: ``seg_tready`` stays 0 from the end of the
+  first reset's window until both have ended, because ``stream_ready`` also needs both
+  synchronized resets high. ``npu_rst_n`` clears the packet state, ``set_open`` and
+  ``discard``, ``rst_n`` clears ``taken`` and flushes the queue, and the outcome is that of
+  a four-cycle overlap. Nothing in the RTL depends on the length of the common assertion.
+* A beat in the window of ``rst_n`` is pushed and then cleared by the flush, but it moves
+  ``mid_map``, the beat index, ``map_count`` and ``set_open`` as any other beat. ``discard``
+  is set on E3 from ``set_open`` as those beats left it, so a set's first beat there opens
+  the set and the rest of it is discarded, and a set's last beat there ends it.
+* A beat in the window of ``npu_rst_n`` while ``discard`` is 1 has ``keep`` at 0, so it is
+  neither pushed nor entered in ``taken``, but it moves the set state as well. A set's last
+  beat there clears ``discard`` and ``set_open`` before ``rst_npu_n`` does. ``rst_n`` has
+  emptied ``taken``, so whichever set the NPU sends next is taken whole.
+
+An NPU can follow each outcome from the beats that it saw taken, so the interface now states
+all three, and none is listed as a weakness. The bench now counts a beat taken in the window
+of ``rst_n`` as the RTL does, and its refusal of ``rst_n`` alone while a first beat may be in
+the window goes. The new points are ``e-3`` to ``e-1`` and ``f-3`` to ``f-1`` for the first
+case, ``g0`` and ``g8191`` for the second, and ``h6143`` and ``h8191`` for the third
+(``tb/README.rst`` of the patched copy). We ran each alone on the patched RTL in the
+simulator, then the whole run there and in Verilator. Both simulators give the same 60 step
+lines with the same times. Verilator pads a string literal chosen by a conditional
+operator, so two step messages were reworded after its 13.7 s run, and the final bench then
+passed in a Verilator build without optimization (157 s) with the same lines. The other
+eleven runs of the description pass on the new bench as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Maps used after the resets
+     - Simulated
+     - Result
+   * - ``e-3``, ``e-2``, ``e-1``
+     - resent set, whole
+     - 56,994, 56,996 and 56,997 ns
+     - pass
+   * - ``f-3``, ``f-2``, ``f-1``
+     - resent set, whole
+     - 56,992, 56,993 and 56,994 ns
+     - pass
+   * - ``g0``
+     - next set, the rest of the set opened in the window discarded
+     - 60,821 ns
+     - pass
+   * - ``g8191``
+     - next set, nothing discarded
+     - 60,820 ns
+     - pass
+   * - ``h6143``
+     - resent set, whole
+     - 58,276 ns
+     - pass
+   * - ``h8191``
+     - next set
+     - 60,839 ns
+     - pass
+   * - Whole run, points ``a`` to ``h``
+     - as listed for each point
+     - 1,372,648 ns (936,529 ns before)
+     - pass, 5.8 s in the simulator, 13.7 s in Verilator
+
+The whole run ends with these lines::
+
+   1326447.213 ns, clk cycle 1406625: reset point h8191: rst_n alone in a set, then npu_rst_n as beat 2047 of camera 3's map ends the set
+   mapsets: 80300 packets, 78003 points, 22417 results, 22664 occluded, 0 saturated, 428 maps counted, 98 readouts
+   BENCH PASS
+
+A trace of the NPU side, kept out of the bench, showed each point reaching its case: one to
+three ``npu_clk`` edges with both synchronized resets low and no beat taken after the first
+reset's window in ``e-3`` to ``f-1``, and these edges in the others (values before each
+edge)::
+
+   g0      14640.600 ns  rst_n=0 rst_core_npu_n=1 take=1 beat=0    set_open=0 discard=0
+           14641.850 ns  rst_n=0 rst_core_npu_n=1 take=1 beat=1    set_open=1 discard=0
+           14644.350 ns  rst_n=0 rst_core_npu_n=0 take=0           set_open=1 discard=1
+   g8191   24886.850 ns  rst_n=0 rst_core_npu_n=1 take=1 beat=2047 map_count=3 set_open=1 discard=0
+           24888.100 ns  rst_n=0 rst_core_npu_n=1 take=0           map_count=0 set_open=0 discard=0
+   h6143   22348.100 ns  npu_rst_n=0 rst_npu_n=1 take=1 beat=2047 keep=0 map_count=2 discard=1 taken=0000
+           22349.350 ns  npu_rst_n=0 rst_npu_n=1 take=0           map_count=3 discard=1 taken=0000
+   h8191   24910.600 ns  npu_rst_n=0 rst_npu_n=1 take=1 beat=2047 keep=0 map_count=3 discard=1
+           24911.850 ns  npu_rst_n=0 rst_npu_n=1 take=0           map_count=0 set_open=0 discard=0
+
+The same trace showed that in ``f1`` the window of ``npu_rst_n`` takes a second beat of
+camera 2's map while the discard runs, so ``f1`` already held the third case with the set
+left open. ``h6143`` is the sharper form: the beat in the window ends camera 2's map, and
+``taken`` must not take it.
+
 Not done
 --------
 
