@@ -376,6 +376,47 @@ camera 2's map while the discard runs, so ``f1`` already held the third case wit
 left open. ``h6143`` is the sharper form: the beat in the window ends camera 2's map, and
 ``taken`` must not take it.
 
+We ran the new points on five hand mutants of ``bpu_map_npu`` in a scratch copy of the
+patched RTL. All but the fourth pass the mapsets run without reset points, and the third
+and fifth also pass the three ``resets`` runs, ``review_maps`` and points ``a`` to ``f``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Points that fail
+     - First failing line
+   * - ``set_open`` not cleared by ``npu_rst_n``
+     - ``e-3``, ``e-2``, ``e-1``; ``e-4`` first in the whole run
+     - ``e-1`` alone: ``ERROR at 42031.706 ns (clk cycle 44572): readout 1 beat 13 (row 0
+       column 13): got 0000000100000001 expected 0000010000000001``
+   * - Record cleared as ``rst_n`` is released, unless ``npu_rst_n`` is still asserted
+     - ``f-3``, ``f-2``, ``f-1``; ``f-4`` first in the whole run
+     - ``f-1`` alone: ``ERROR at 36995.143 ns (clk cycle 39231): readout 1 beat 112 (row 1
+       column 48): got 0000000001000000 expected 0001000000000000``
+   * - A beat taken while the ``rst_n`` pin is low cannot open a set
+     - ``g0``
+     - ``g0`` alone: ``ERROR at 53112.427 ns (clk cycle 56323): pt_tready held 0 for 40000
+       cycles with packet 0000009708a4fb54``. Whole run: ``ERROR at 1228945.728 ns (clk
+       cycle 1303230): pt_tready held 0 for 40000 cycles with packet 000000e6fdae014b``, in
+       ``g0``.
+   * - Beats taken while the ``rst_n`` pin is low leave the packet and set state alone
+     - ``g0``, ``g8191``, and the mapsets run without points
+     - ``g8191`` alone: ``ERROR at 45848.027 ns (clk cycle 48619): readout 1 beat 6 (row 0
+       column 6): got 0000000000000001 expected 0000010000000000``
+   * - ``discard`` cleared at once by the ``npu_rst_n`` pin, so that the window keeps beats
+     - ``h6143``
+     - ``h6143`` alone: ``ERROR at 60528.179 ns (clk cycle 64187): pt_tready held 0 for 40000
+       cycles with packet 0000009708a4fb54``. Whole run: ``ERROR at 1328717.014 ns (clk
+       cycle 1409032): pt_tready held 0 for 40000 cycles with packet 0000ff7d11b502a7``, in
+       ``h6143``.
+
+The first two mutants are caught by ``e-4`` and ``f-4`` as well. Since the RTL has nothing
+that depends on the length of the common assertion, we found no mutant that only the short
+overlaps catch: those points hold the stated outcome rather than guard a separate piece of
+logic. ``h8191`` passes on the last mutant, because the kept last beat ends the set and
+clears ``taken`` on the same edge.
+
 Not done
 --------
 
