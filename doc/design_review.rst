@@ -209,15 +209,22 @@ bench run or flow run that shows the fix holds. Bench runs are named by their pl
        rest of that set instead.
      - minor
      - :doc:`interface`, "Resets": overlap means both asserted together for four
-       ``npu_clk`` cycles; resets that do not overlap act one after the other on the beats
-       taken between them.
+       ``npu_clk`` cycles, and one to three have the same outcome; resets that are not
+       asserted together act one after the other on the beats taken between them. Beats
+       taken in either reset's window count on the NPU side.
      - ``+test=mapsets +npu_reset_points`` (ECO bench), points e and f: ``npu_rst_n`` then
-       ``rst_n`` (e) and ``rst_n`` then ``npu_rst_n`` (f), overlapping by four ``npu_clk``
-       cycles (e-4, f-4, the resent set taken whole) or one after the other with nothing
-       (e0, f0), one beat (e1, f1) or one map (f2048) taken between them, each followed by
-       two whole frames. e1 is this case: the rest of the resent set is discarded and the
-       next set used. In f2048 camera 1 keeps the map it took after ``rst_n``. A record that
-       ``rst_n`` alone does not clear fails e0, f0 and f1 (``runs/010-eco.rst``).
+       ``rst_n`` (e) and ``rst_n`` then ``npu_rst_n`` (f), asserted together for four to
+       one ``npu_clk`` cycles (e-4 to e-1, f-4 to f-1, the resent set taken whole) or one
+       after the other with nothing (e0, f0), one beat (e1, f1) or one map (f2048) taken
+       between them, each followed by two whole frames. e1 is this case: the rest of the
+       resent set is discarded and the next set used. In f2048 camera 1 keeps the map it
+       took after ``rst_n``. Points g: the window of ``rst_n`` takes a set's first beat
+       (g0, the rest discarded) or its last (g8191, nothing discarded). Points h: the window
+       of ``npu_rst_n`` takes a map's last beat while a discard runs (h6143, the resent set
+       taken whole; h8191, the set ended and the next one used). A record that ``rst_n``
+       alone does not clear fails e0, f0 and f1, a window beat of ``rst_n`` that cannot
+       open a set fails g0, and a discard that ``npu_rst_n`` clears before its window ends
+       fails h6143 (``runs/010-eco.rst``).
    * - DR-24
      - Setting and clearing the record on one beat (a kept fourth map) had no stated
        priority. If setting won, a camera was carried into the next set and lost its map.

@@ -438,7 +438,6 @@ Not done
 * The hand-off set of the ECO'd top is written by ``make eco-handoff`` (its LEF equals the
   released top's), but release 1.1 (``make signoff`` in a fresh clone, then the release runs
   of all three configurations) is not made.
-* Reset points e and f (DR-23) have run on the patched RTL only, not on the ECO'd netlist
-  and not in a sign-off run. Overlaps of one to three ``npu_clk`` cycles have no specified
-  outcome and are not run.
+* Reset points e to h (DR-23) have run on the patched RTL only, not on the ECO'd netlist
+  and not in a sign-off run, each at one phase of the clocks.
 

@@ -135,9 +135,10 @@ ECO'd top. Open:
 - The ECO's configuration plants a fault for each own check on the ECO'd top. The release
   run on the build of eco-1 had only the probes' and scan shift simulation's; the others were
   seen failing when planted by hand, except flat timing's, which was not tried.
-- Reset points e and f (DR-23, the two resets one after the other or overlapping by four
-  `npu_clk` cycles) have run on the patched RTL only, not on the ECO'd netlist or in a
-  sign-off run. Each reset point is tried at one phase of the clocks.
+- Reset points e to h (DR-23: the two resets one after the other or asserted together for one
+  to four `npu_clk` cycles, and beats taken in a reset's window) have run on the patched RTL
+  only, not on the ECO'd netlist or in a sign-off run. Each reset point is tried at one phase
+  of the clocks.
 
 ## Documents
 
