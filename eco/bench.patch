@@ -1,8 +1,7 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 0f38e71..a36d34b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -22,15 +22,21 @@ Every packet that ``pt_tready`` takes is queued for the model. When a readout st
+@@ -22,15 +22,21 @@
  model runs through the queue up to that readout packet, and each beat on ``hist_*`` is
  compared with the model's histogram. Pass-two points take the maps that the NPU-side
  bookkeeping counted, and that bookkeeping applies the reset and set rules of the
@@ -10,14 +9,15 @@ index 0f38e71..a36d34b 100644
 -started set, and ``npu_rst_n`` drops the unfinished set and restarts the NPU at a new set.
 -Every pass two uses up one map of each camera, even a pass two without points, so a
 -camera whose map comes after the end of its pass two gives that map away unused.
-+interface: only maps of exactly 2,048 beats count, and ``rst_n`` alone drops the rest of a
-+started set. Every pass two uses up one map of each camera, even a pass two without points,
-+so a camera whose map comes after the end of its pass two gives that map away unused.
- 
+-
 -The bench keeps the integration rule on ``npu_rst_n`` (Arran-BPU interface, section
 -Resets). It counts the pass twos begun and the whole sets taken since ``rst_n``, and a test
 -that asserts ``npu_rst_n`` alone while a begun pass two still waits for its set fails with
 -a ``bench sequencing:`` message.
++interface: only maps of exactly 2,048 beats count, and ``rst_n`` alone drops the rest of a
++started set. Every pass two uses up one map of each camera, even a pass two without points,
++so a camera whose map comes after the end of its pass two gives that map away unused.
++
 +The bookkeeping also keeps the interface's record of the cameras whose whole map of the
 +open set was taken (Arran-BPU interface, section Resets). A later whole map for a camera in
 +the record counts towards the set but is not given to the model. The record is emptied at
@@ -32,7 +32,7 @@ index 0f38e71..a36d34b 100644
  
  Every reset port starts at 1 and falls half a nanosecond later. An asynchronous reset
  in RTL or in a cell model acts on its falling edge in simulation, so a reset that is
-@@ -62,9 +68,10 @@ Files
+@@ -62,9 +68,10 @@
  The sign-off tool adds ``+period_ns=<clk period>`` as the last plusarg, and the bench
  takes its ``clk`` period from it. ``npu_clk`` runs at 1.25 ns and ``tap_tck`` at 20 ns, with
  phases that never line up with ``clk``. ``+error_limit=N`` keeps a run going for N
@@ -46,7 +46,7 @@ index 0f38e71..a36d34b 100644
  
  The macro models take stuck read bits from a plusarg, so that a run can give BIST faulty
  macros without reaching into the design. ``+fakeram_stuck_bit=BITS,VALUE,PATH`` holds the
-@@ -84,7 +91,8 @@ Runs
+@@ -84,7 +91,8 @@
  
  Times are the simulated time and the wall time of one run on the RTL, measured with
  Verilator on this machine. The simulated times are those of the partition's sign-off bench
@@ -56,7 +56,7 @@ index 0f38e71..a36d34b 100644
  
  .. list-table::
     :header-rows: 1
-@@ -135,7 +143,8 @@ check in the release 1.1 build (``runs/011-release.rst``). All twelve runs take
+@@ -135,7 +143,8 @@
       - 0.6 s each
     * - ``+test=mapsets +seed=1``
       - The first set of maps after power-up used whole. ``npu_rst_n`` with cameras 0 and 1
@@ -66,7 +66,7 @@ index 0f38e71..a36d34b 100644
         place, the rest of the set dropped and the next set used whole. Maps of cameras 0
         to 2, a pass two of three points that partitions 0 to 2 finish while camera 3 has no
         map, then both resets at beat 1,024 of camera 3's map, the set sent again and a
-@@ -143,6 +152,10 @@ check in the release 1.1 build (``runs/011-release.rst``). All twelve runs take
+@@ -143,6 +152,10 @@
         partitions' input registers, and a frame on the reset grid.
       - 99 us
       - 0.7 s
@@ -77,7 +77,7 @@ index 0f38e71..a36d34b 100644
     * - ``+test=review_points +seed=1``
       - Points on all four lanes of one z-buffer word back to back in all 24 orders, one
         lane again and again, then pass two at depth + 64 (visible) and + 65 (occluded).
-@@ -177,6 +190,130 @@ check in the release 1.1 build (``runs/011-release.rst``). All twelve runs take
+@@ -177,6 +190,130 @@
       - 71 to 92 us
       - 0.7 s each
  
@@ -208,7 +208,7 @@ index 0f38e71..a36d34b 100644
  The front-end sweep gives every camera the same matrix, whose depth is about ``2x`` and
  whose focal coefficients grow with the depth range, so that points reach both image borders
  at every position of the leading one of ``d`` (7 to 15). At each position it sends random
-@@ -198,9 +335,9 @@ is 0 from the fourth ``npu_clk`` cycle of either reset, that ``pt_tready`` rises
+@@ -198,9 +335,9 @@
  310 cycles of ``rst_n`` rising, that ``tap_tdo`` is 0 outside Shift-IR and Shift-DR, that
  ``scan_out`` is 0 while ``test_mode`` is 0, and that no control output is unknown after
  reset. Assertions hold every master to its beat while valid is 1 and ready is 0. A
@@ -222,10 +222,9 @@ index 0f38e71..a36d34b 100644
  With solid backgrounds the fold of a good read is 0 in every lane, so a stuck-at-0 in a
  fold or in the XORs that join the folds into the MISR input shows only on a faulty read
 diff --git a/tb/arran_tb.sv b/tb/arran_tb.sv
-index d7abd30..13c7247 100644
 --- a/tb/arran_tb.sv
 +++ b/tb/arran_tb.sv
-@@ -128,8 +128,8 @@ module arran_tb;
+@@ -128,8 +128,8 @@
    function automatic void fail(string message);
      errors++;
      $display("ERROR at %0.3f ns (clk cycle %0d): %s", $realtime, clk_cycles, message);
@@ -236,7 +235,7 @@ index d7abd30..13c7247 100644
      if (errors >= error_limit) begin
        finish_run();
      end
-@@ -288,11 +288,9 @@ module arran_tb;
+@@ -288,11 +288,9 @@
    longint    packets_accepted = 0;
    int        readouts_requested = 0;
  
@@ -249,7 +248,7 @@ index d7abd30..13c7247 100644
  
    always @(posedge clk) begin
      point_taken = pt_tvalid && pt_tready === 1'b1 && rst_n;
-@@ -554,13 +552,15 @@ module arran_tb;
+@@ -554,13 +552,15 @@
    int     set_maps = 0;
    bit     set_started = 1'b0;
    bit     set_discard = 1'b0;
@@ -266,7 +265,7 @@ index d7abd30..13c7247 100644
    int     maps_ended = 0;
  
    always @(posedge npu_clk) begin
-@@ -578,7 +578,7 @@ module arran_tb;
+@@ -578,7 +578,7 @@
          fail("seg_tready is unknown");
        end
      end
@@ -275,7 +274,7 @@ index d7abd30..13c7247 100644
        take_beat();
      end
    end
-@@ -589,8 +589,11 @@ module arran_tb;
+@@ -589,8 +589,11 @@
        packet_job = npu_current;
        packet_spoiled = set_discard;
      end
@@ -287,7 +286,7 @@ index d7abd30..13c7247 100644
      end
      set_started = 1'b1;
      seg_beat++;
-@@ -604,22 +607,24 @@ module arran_tb;
+@@ -604,22 +607,24 @@
        return;
      end
  
@@ -320,7 +319,7 @@ index d7abd30..13c7247 100644
      end
    endfunction
  
-@@ -634,7 +639,7 @@ module arran_tb;
+@@ -634,7 +639,7 @@
      model.reset();
      stream_pass_two = 1'b0;
      pass_twos_begun = 0;
@@ -329,7 +328,7 @@ index d7abd30..13c7247 100644
      if (set_started) begin
        set_discard = 1'b1;
        packet_spoiled = 1'b1;
-@@ -643,36 +648,31 @@ module arran_tb;
+@@ -643,36 +648,31 @@
      test_mode_possible = 1'b0;
    endfunction
  
@@ -378,7 +377,7 @@ index d7abd30..13c7247 100644
      core_reset_taken();
      rst_n = 1'b0;
    endtask
-@@ -683,18 +683,11 @@ module arran_tb;
+@@ -683,18 +683,11 @@
      rst_n = 1'b1;
    endtask
  
@@ -398,7 +397,7 @@ index d7abd30..13c7247 100644
    endtask
  
    // The NPU offers its first beat after a reset once seg_tready can no longer take it
-@@ -704,13 +697,14 @@ module arran_tb;
+@@ -704,13 +697,14 @@
      end
    endtask
  
@@ -414,60 +413,108 @@ index d7abd30..13c7247 100644
    endtask
  
    // Holds a reset for exactly its minimum length from its fall
-@@ -1408,7 +1402,14 @@ module arran_tb;
+@@ -1401,6 +1395,7 @@
+   task automatic run_mapsets();
+     bit [63:0] points[$];
+     map_job jobs[4];
++    bit one_point;
+     power_up();
+     ring_scene();
+ 
+@@ -1408,40 +1403,252 @@
      queue_set('{2, 0, 3, 1});
      frame(400);
  
+-    step("npu_rst_n with cameras 0 and 1 loaded and camera 2 half sent, then the set again");
+-    queue_set('{0, 1, 2, 3});
+-    push(pass_packet(1'b0));
+-    points = scene.points(400, 18 * 256);
+-    push_all(points);
+-    wait_map_beat(2, 1024, 0.3);
+-    npu_reset_begin();
 +    // One reset point alone follows the first frame
-+    if ($value$plusargs("npu_reset_points=%s", reset_point_choice)) begin
-+      npu_reset_points();
-+      return;
++    one_point = $value$plusargs("npu_reset_points=%s", reset_point_choice);
++    if (!one_point) begin
++
++      step("npu_rst_n with cameras 0 and 1 loaded and camera 2 half sent, then the set again");
++      // Cameras 0 and 1 keep their first maps, and the resent copies are new images
++      queue_set('{0, 1, 2, 3});
++      push(pass_packet(1'b0));
++      points = scene.points(400, 18 * 256);
++      push_all(points);
++      wait_map_beat(2, 1024, 0.3);
++      npu_reset_begin();
++      npu_window();
++      queue_set('{0, 1, 2, 3});
++      hold_reset();
++      npu_rst_n = 1'b1;
++      push(pass_packet(1'b1));
++      push_all(points);
++      push(pass_packet(1'b0));
++      readout();
++
++      step("rst_n alone at the same place, the rest of the set dropped, then a whole set");
++      queue_set('{0, 1, 2, 3});
++      push_all(points);
++      wait_map_beat(2, 1024, 0.7);
++      core_reset();
++      queue_set('{1, 0, 3, 2});
++      ring_scene();
++      frame(400);
++
++      // Partitions 0 to 2 have used and released their maps of the unfinished set. Both resets
++      // clear the record, so the resent set loads them again for a new frame.
++      step("both resets after partitions 0 to 2 end a short pass two, camera 3 half sent");
++      for (int camera = 0; camera < 3; camera++) begin
++        jobs[camera] = queue_map(camera, camera);
++      end
++      push(pass_packet(1'b0));
++      points = scene.points(400, 18 * 256);
++      push_all(points);
++      wait_maps_sent();
++      flush();
++      cycles(100);
++      push(pass_packet(1'b1));
++      for (int index = 0; index < 3; index++) begin
++        push(points[index]);
++      end
++      push(pass_packet(1'b0));
++      flush();
++      cycles(200);
++      jobs[3] = queue_map(3, 3);
++      wait_map_beat(3, 1024, 0.3);
++      both_resets_begin();
++      npu_window();
++      foreach (jobs[camera]) begin
++        queue_again(jobs[camera]);
++      end
++      hold_reset();
++      rst_n = 1'b1;
++      npu_rst_n = 1'b1;
++      ring_scene();
++      frame(400);
++      reset_after_origin();
 +    end
 +
-     step("npu_rst_n with cameras 0 and 1 loaded and camera 2 half sent, then the set again");
-+    // Cameras 0 and 1 keep their first maps, and the resent copies are new images
-     queue_set('{0, 1, 2, 3});
-     push(pass_packet(1'b0));
-     points = scene.points(400, 18 * 256);
-@@ -1433,9 +1434,8 @@ module arran_tb;
-     ring_scene();
-     frame(400);
- 
--    // Partitions 0 to 2 have used and released their maps of the unfinished set, so a resent
--    // set after npu_rst_n alone would load them a second time. Both resets are the recovery.
--    // +npu_reset_alone asserts npu_rst_n alone here, which the bench must refuse.
-+    // Partitions 0 to 2 have used and released their maps of the unfinished set. Both resets
-+    // clear the record, so the resent set loads them again for a new frame.
-     step("both resets after partitions 0 to 2 end a short pass two, camera 3 half sent");
-     for (int camera = 0; camera < 3; camera++) begin
-       jobs[camera] = queue_map(camera, camera);
-@@ -1455,11 +1455,7 @@ module arran_tb;
-     cycles(200);
-     jobs[3] = queue_map(3, 3);
-     wait_map_beat(3, 1024, 0.3);
--    if ($test$plusargs("npu_reset_alone")) begin
--      npu_reset_begin();
--    end else begin
--      both_resets_begin();
--    end
-+    both_resets_begin();
-     npu_window();
-     foreach (jobs[camera]) begin
-       queue_again(jobs[camera]);
-@@ -1470,6 +1466,9 @@ module arran_tb;
-     ring_scene();
-     frame(400);
-     reset_after_origin();
-+    if ($test$plusargs("npu_reset_points")) begin
++    // The simulator inlines a task at each call, so every point runs from one call
++    if (one_point || $test$plusargs("npu_reset_points")) begin
 +      npu_reset_points();
 +    end
-   endtask
- 
-   // The partitions' input registers still hold the last packet after rst_n, so the origin
-@@ -1485,6 +1484,482 @@ module arran_tb;
-     frame(400);
-   endtask
- 
++  endtask
++
++  // The partitions' input registers still hold the last packet after rst_n, so the origin
++  // packet sent last must not come back into the reset grid.
++  task automatic reset_after_origin();
++    step("rst_n alone right after a grid origin packet, then a frame on the reset grid");
++    push(origin_packet(-3 * 256, -5 * 256));
++    flush();
++    cycles(40);
++    core_reset();
++    queue_set('{3, 1, 2, 0});
++    configure_ring(6);
++    frame(400);
++  endtask
++
 +  // npu_rst_n alone at points of a set and of a frame, npu_rst_n and rst_n one after the
 +  // other, and beats taken in the window of a reset. +npu_reset_points runs every point at
 +  // the end of the run, and +npu_reset_points=NAME runs only the first frame and point NAME
@@ -492,15 +539,19 @@ index d7abd30..13c7247 100644
 +
 +  // The NPU sends the open set again, or goes on with the next set if none was open
 +  task automatic npu_reset_end(int order[4]);
-+    npu_window();
+     npu_window();
+-    queue_set('{0, 1, 2, 3});
 +    if (set_open_at_reset) begin
 +      step("a set was open at the reset and is sent again");
 +      queue_resent_set(order);
 +    end else begin
 +      step("no set was open at the reset, so the next set follows");
 +    end
-+    hold_reset();
-+    npu_rst_n = 1'b1;
+     hold_reset();
+     npu_rst_n = 1'b1;
+-    push(pass_packet(1'b1));
+-    push_all(points);
+-    push(pass_packet(1'b0));
 +  endtask
 +
 +  // The readout of the frame around the point, then two whole frames. Their sets are queued
@@ -511,7 +562,7 @@ index d7abd30..13c7247 100644
 +      random_order(order);
 +      queue_set(order);
 +    end
-+    readout();
+     readout();
 +    frame(RESET_POINT_COUNT);
 +    frame(RESET_POINT_COUNT);
 +  endtask
@@ -522,35 +573,42 @@ index d7abd30..13c7247 100644
 +    int core_first[7] = '{-OVERLAP_CYCLES, -3, -2, -1, 0, 1, MAP_BEATS};
 +    int core_window[2] = '{0, SET_BEATS - 1};
 +    int npu_window_in_discard[2] = '{3 * MAP_BEATS - 1, SET_BEATS - 1};
-+    ring_scene();
++    string point_names[$];
++    int point_offsets[$];
++    string label;
 +    foreach (names[index]) begin
-+      if (reset_point_chosen(names[index])) begin
-+        reset_point(names[index], 0);
-+      end
++      point_names.push_back(names[index]);
++      point_offsets.push_back(0);
 +    end
 +    for (int offset = -2; offset <= CROSSING_CYCLES; offset++) begin
-+      if (reset_point_chosen($sformatf("d%0d", offset))) begin
-+        reset_point("d", offset);
-+      end
++      point_names.push_back("d");
++      point_offsets.push_back(offset);
 +    end
 +    foreach (npu_first[index]) begin
-+      if (reset_point_chosen($sformatf("e%0d", npu_first[index]))) begin
-+        reset_point("e", npu_first[index]);
-+      end
++      point_names.push_back("e");
++      point_offsets.push_back(npu_first[index]);
 +    end
 +    foreach (core_first[index]) begin
-+      if (reset_point_chosen($sformatf("f%0d", core_first[index]))) begin
-+        reset_point("f", core_first[index]);
-+      end
++      point_names.push_back("f");
++      point_offsets.push_back(core_first[index]);
 +    end
 +    foreach (core_window[index]) begin
-+      if (reset_point_chosen($sformatf("g%0d", core_window[index]))) begin
-+        reset_point("g", core_window[index]);
-+      end
++      point_names.push_back("g");
++      point_offsets.push_back(core_window[index]);
 +    end
 +    foreach (npu_window_in_discard[index]) begin
-+      if (reset_point_chosen($sformatf("h%0d", npu_window_in_discard[index]))) begin
-+        reset_point("h", npu_window_in_discard[index]);
++      point_names.push_back("h");
++      point_offsets.push_back(npu_window_in_discard[index]);
++    end
++
++    ring_scene();
++    foreach (point_names[index]) begin
++      label = point_names[index];
++      if (index >= $size(names)) begin
++        label = $sformatf("%s%0d", point_names[index], point_offsets[index]);
++      end
++      if (reset_point_chosen(label)) begin
++        reset_point(point_names[index], point_offsets[index]);
 +      end
 +    end
 +  endtask
@@ -585,7 +643,8 @@ index d7abd30..13c7247 100644
 +      fail($sformatf("bench: a set was %sopen when npu_rst_n fell", open ? "not " : ""));
 +    end
 +  endfunction
-+
+ 
+-    step("rst_n alone at the same place, the rest of the set dropped, then a whole set");
 +  function automatic void expect_discard(bit discarding);
 +    if (set_discard != discarding) begin
 +      fail($sformatf("bench: the rest of the set is %sdiscarded after rst_n",
@@ -597,10 +656,15 @@ index d7abd30..13c7247 100644
 +    bit [63:0] points[$];
 +    int begun;
 +    step("reset point a: npu_rst_n alone right after the pass packet that starts pass two");
-+    queue_set('{0, 1, 2, 3});
+     queue_set('{0, 1, 2, 3});
 +    push(pass_packet(1'b0));
 +    points = scene.points(RESET_POINT_COUNT, 18 * 256);
-+    push_all(points);
+     push_all(points);
+-    wait_map_beat(2, 1024, 0.7);
+-    core_reset();
+-    queue_set('{1, 0, 3, 2});
+-    ring_scene();
+-    frame(400);
 +    wait_map_beat(2, 1024, 0.3);
 +    flush();
 +    begun = pass_twos_begun;
@@ -613,30 +677,35 @@ index d7abd30..13c7247 100644
 +    push(pass_packet(1'b0));
 +    end_reset_point();
 +  endtask
-+
+ 
+-    // Partitions 0 to 2 have used and released their maps of the unfinished set, so a resent
+-    // set after npu_rst_n alone would load them a second time. Both resets are the recovery.
+-    // +npu_reset_alone asserts npu_rst_n alone here, which the bench must refuse.
+-    step("both resets after partitions 0 to 2 end a short pass two, camera 3 half sent");
 +  // Partitions 0 to 2 have used and released their maps of the open set, and drop the
 +  // resent copies
 +  task automatic reset_after_short_pass_two();
 +    bit [63:0] points[$];
 +    step("reset point b: npu_rst_n alone after partitions 0 to 2 end a short pass two");
-+    for (int camera = 0; camera < 3; camera++) begin
+     for (int camera = 0; camera < 3; camera++) begin
+-      jobs[camera] = queue_map(camera, camera);
 +      void'(queue_map(camera, camera));
-+    end
-+    push(pass_packet(1'b0));
+     end
+     push(pass_packet(1'b0));
+-    points = scene.points(400, 18 * 256);
 +    points = scene.points(RESET_POINT_COUNT, 18 * 256);
-+    push_all(points);
-+    wait_maps_sent();
-+    flush();
-+    cycles(100);
-+    push(pass_packet(1'b1));
-+    for (int index = 0; index < 3; index++) begin
-+      push(points[index]);
-+    end
-+    push(pass_packet(1'b0));
-+    flush();
-+    cycles(200);
+     push_all(points);
+     wait_maps_sent();
+     flush();
+@@ -1453,36 +1660,313 @@
+     push(pass_packet(1'b0));
+     flush();
+     cycles(200);
+-    jobs[3] = queue_map(3, 3);
 +    void'(queue_map(3, MAP_FLAT));
-+    wait_map_beat(3, 1024, 0.3);
+     wait_map_beat(3, 1024, 0.3);
+-    if ($test$plusargs("npu_reset_alone")) begin
+-      npu_reset_begin();
 +    npu_reset_begin();
 +    expect_open_set(1'b1);
 +    npu_reset_end('{0, 1, 2, 3});
@@ -671,10 +740,14 @@ index d7abd30..13c7247 100644
 +      step("reset point d-2: npu_rst_n alone before the last beat of a set is offered");
 +    end else if (offset == -1) begin
 +      step("reset point d-1: npu_rst_n alone as the last beat of a set is offered");
-+    end else begin
+     end else begin
+-      both_resets_begin();
 +      step($sformatf("reset point d%0d: npu_rst_n alone %0d npu_clk cycles after %s", offset,
 +                     offset, "the last beat of a set was taken"));
-+    end
+     end
+-    npu_window();
+-    foreach (jobs[camera]) begin
+-      queue_again(jobs[camera]);
 +    queue_set('{0, 1, 2, 3});
 +    points = scene.points(RESET_POINT_COUNT, 18 * 256);
 +    push(pass_packet(1'b0));
@@ -683,7 +756,10 @@ index d7abd30..13c7247 100644
 +      wait_map_beat(3, MAP_BEATS - 2, 0.6);
 +    end else begin
 +      wait_map_beat(3, MAP_BEATS - 1, 0.0);
-+    end
+     end
+-    hold_reset();
+-    rst_n = 1'b1;
+-    npu_rst_n = 1'b1;
 +    if (offset >= 0) begin
 +      waited = 0;
 +      while (set_started) begin
@@ -715,7 +791,9 @@ index d7abd30..13c7247 100644
 +  // The frame after rst_n, on the maps that the NPU sends next
 +  task automatic frame_after_core_reset();
 +    bit [63:0] points[$];
-+    ring_scene();
+     ring_scene();
+-    frame(400);
+-    reset_after_origin();
 +    points = scene.points(RESET_POINT_COUNT, 18 * 256);
 +    push(pass_packet(1'b0));
 +    push_all(points);
@@ -723,8 +801,15 @@ index d7abd30..13c7247 100644
 +    push_all(points);
 +    push(pass_packet(1'b0));
 +    end_reset_point();
-+  endtask
-+
+   endtask
+ 
+-  // The partitions' input registers still hold the last packet after rst_n, so the origin
+-  // packet sent last must not come back into the reset grid.
+-  task automatic reset_after_origin();
+-    step("rst_n alone right after a grid origin packet, then a frame on the reset grid");
+-    push(origin_packet(-3 * 256, -5 * 256));
+-    flush();
+-    cycles(40);
 +  // Group e: npu_rst_n alone with cameras 0 and 1 loaded and camera 2 half sent, then rst_n.
 +  // A negative point number is the count of npu_clk cycles in which both are asserted, at the
 +  // end of npu_rst_n, and the resets then act as one. Otherwise it is the count of beats taken
@@ -787,7 +872,10 @@ index d7abd30..13c7247 100644
 +    // rst_n discards the rest of it and the next set is used
 +    npu_reset_end('{0, 1, 2, 3});
 +    wait_map_beat(0, 1, 0.3);
-+    core_reset();
+     core_reset();
+-    queue_set('{3, 1, 2, 0});
+-    configure_ring(6);
+-    frame(400);
 +    expect_discard(1'b1);
 +    queue_set('{3, 2, 1, 0});
 +    frame_after_core_reset();
@@ -942,12 +1030,10 @@ index d7abd30..13c7247 100644
 +      queue_set('{3, 2, 1, 0});
 +    end
 +    frame_after_core_reset();
-+  endtask
-+
+   endtask
+ 
    // Review cases on points
-   function automatic void check_straddle(bit [63:0] dropped, bit [63:0] kept, int origin_x,
-                                          int origin_y);
-@@ -2267,10 +2742,16 @@ module arran_tb;
+@@ -2267,10 +2751,16 @@
      end
      expected_histogram = histogram_signature(mismatches);
  
