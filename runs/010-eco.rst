@@ -417,27 +417,24 @@ overlaps catch: those points hold the stated outcome rather than guard a separat
 logic. ``h8191`` passes on the last mutant, because the kept last beat ends the set and
 clears ``taken`` on the same edge.
 
-Not done
---------
+Release runs on this build
+--------------------------
 
-* A release run (``signoff run --release -j 10``) of the ECO's configuration, with the four
-  planted faults that the configuration then had (the probes and the scan shift
-  simulation), gave **SIGNOFF FAIL**: 30 checks passed, the four faults were caught, and
-  ``levels`` and ``record`` failed. ``levels`` read ``arran_cam: no run of its own has judged
-  this GDS``, and ``record`` read ``power_mw: 57.1, recorded as 442.44``, the top's power
-  without the partitions'. Between the two runs the partition's ``final.gds`` had been
-  written again by a make call in the build folder (same layout, new GDS date records), so
-  no partition sign-off had judged that file. We put back the signed-off GDS (the copy in the
-  partition's hand-off set) and started the release run again with all seven faults; the
-  flat-timing fault's kept parasitics did not exist for that run, so it cannot pass there. The faults for the ECO'd
-  top's gate-level BIST, flat timing and BIST drop were added later. We planted each by hand
-  in a copy as the configuration describes and saw it fail for its reason
-  (``BIST CYCLES FAIL: fail flags set at BIST_STATUS bits 4 16 28 40``; ``BIST IR FAIL
-  arran_bpu_eco: worst drop 32.571% against the level's share of 2%, over the limit``); the
-  flat-timing one needs the kept parasitics of a finished ECO sign-off run and was not tried.
-* The hand-off set of the ECO'd top is written by ``make eco-handoff`` (its LEF equals the
-  released top's), but release 1.1 (``make signoff`` in a fresh clone, then the release runs
-  of all three configurations) is not made.
-* Reset points e to h (DR-23) have run on the patched RTL only, not on the ECO'd netlist
-  and not in a sign-off run, each at one phase of the clocks.
+A release run (``signoff run --release -j 10``) of the ECO's configuration, with the four
+planted faults that the configuration then had (the probes and the scan shift simulation),
+gave **SIGNOFF FAIL**: 30 checks passed, the four faults were caught, and ``levels`` and
+``record`` failed. ``levels`` read ``arran_cam: no run of its own has judged this GDS``, and
+``record`` read ``power_mw: 57.1, recorded as 442.44``, the top's power without the
+partitions'. Between the two runs the partition's ``final.gds`` had been written again by a
+make call in the build folder (same layout, new GDS date records), so no partition sign-off
+had judged that file. A second release run with all seven faults was stopped unfinished.
+The faults for the ECO'd top's gate-level BIST and BIST drop were planted by hand in a copy
+and seen failing for their reason (``BIST CYCLES FAIL: fail flags set at BIST_STATUS bits 4
+16 28 40``; ``BIST IR FAIL arran_bpu_eco: worst drop 32.571% against the level's share of
+2%, over the limit``).
 
+Release 1.1 (``runs/011-release.rst``) then rebuilt everything in a fresh clone of commit
+7c1174c. There the flat-timing fault was seen failing by hand, and the ECO's release run
+(eco-3) passed with all seven faults caught. Reset points e to h, which came later, passed
+on the ECO'd netlists in sign-off's ``gatesim`` check run alone (commit 43d9a49), each at
+one phase of the clocks.

@@ -309,3 +309,73 @@ report lines.
      - 0 (ECO route)
      - 0
      - 5,347
+   * - :doc:`011-release` cam-16
+     - arran_cam
+     - 7c1174c
+     - make signoff in a fresh clone, sign-off (release 1.1)
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418
+   * - :doc:`011-release` bpu-11
+     - arran_bpu
+     - 7c1174c
+     - make signoff in a fresh clone, sign-off of release 1.0's top
+     - +30.8
+     - 0
+     - +8.0 (FF)
+     - 1 (global route)
+     - 0
+     - 5,355
+   * - :doc:`011-release` eco-2
+     - arran_bpu (ECO 1)
+     - 7c1174c
+     - make signoff in a fresh clone, sign-off of the ECO'd top
+     - +30.6
+     - 0
+     - +8.0 (FF)
+     - 0 (ECO route)
+     - 0
+     - 5,347
+   * - :doc:`011-release` cam-17
+     - arran_cam
+     - 7c1174c
+     - release sign-off started too early, ``faults`` failed
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418
+   * - :doc:`011-release` cam-18
+     - arran_cam
+     - 7c1174c
+     - release sign-off on the layout of cam-16
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418
+   * - :doc:`011-release` bpu-12
+     - arran_bpu
+     - 7c1174c
+     - release sign-off on the layout of bpu-11
+     - +30.8
+     - 0
+     - +8.0 (FF)
+     - 1 (global route)
+     - 0
+     - 5,355
+   * - :doc:`011-release` eco-3
+     - arran_bpu (ECO 1)
+     - 7c1174c
+     - release sign-off on the layout of eco-2
+     - +30.6
+     - 0
+     - +8.0 (FF)
+     - 0 (ECO route)
+     - 0
+     - 5,347

@@ -11,57 +11,97 @@ memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed top level](runs/arran_bpu.png)
 
-Both levels are **signed off**, and **release 1.0 is commit a1b4b20**. In a fresh clone of
-that commit with an empty build folder, `make signoff` gave SIGNOFF PASS on the camera
-partition (cam-13) and on the top with the routed partition's views (bpu-8), with both
-die-area goals met and every own check passed. `signoff run --release` then passed on both
-levels (cam-14, bpu-9), with the locked limits compared and every own check's planted bad
-input caught (`runs/008-release.rst`). Known limitations: DR-18 stands as an integration
-rule rather than an RTL fix, and power and drop figures are estimates (see "Release 1.0"
-below).
-
-**ECO 1** removes DR-18's rule: `npu_rst_n` alone is legal at every point of a frame. It is
-a functional ECO on release 1.0's routed top (`eco/README.rst`), with `rtl/` and the
-release's flow unchanged. The ECO'd top gives **SIGNOFF PASS** on its own configuration
-(eco-1, 30 checks, with its frozen start and goals met: 128 cells added, 171 removed, none
-moved, 484 nets rerouted), and its own checks pass (`runs/010-eco.rst`). Release 1.1, which
-would hand the ECO'd top to chip integration, is not made yet (see "ECO 1" below).
+Both levels are **signed off**, and **release 1.1 is commit 7c1174c**: release 1.0 (commit
+a1b4b20) with **ECO 1** on the top, which makes `npu_rst_n` alone legal at every point of a
+set and of a frame (DR-18, `eco/README.rst`). ECO 1 is a functional ECO on release 1.0's
+routed top, with `rtl/` and the release's flow unchanged. In a fresh clone of 7c1174c with
+an empty build folder, `make signoff` gave SIGNOFF PASS on the camera partition (cam-16),
+on release 1.0's top (bpu-11) and on the ECO'd top (eco-2, with its frozen start and goals
+met: 128 cells added, 171 removed, none moved, 484 nets rerouted), and every own check
+passed on both tops. `signoff run --release` then passed on all three: the partition
+(cam-18), release 1.0's top (bpu-12) and the ECO'd top (eco-3, 32 checks with `frozen`,
+`levels`, the seven goals and the planted faults of all seven own checks caught), as
+`runs/011-release.rst` records. Chip integration takes the ECO'd top's hand-off set (`build/arran_bpu_eco/handoff`,
+`doc/integration.rst`). Power and drop figures are estimates, since the SRAMs have
+typical-only views.
 
 ## Targets and measured results
 
-Measured at the commits and runs named; the records are in `runs/`. cam-13 and bpu-8 are
-the layouts that `make signoff` built and signed off in a fresh clone of release 1.0
-(commit a1b4b20) with an empty build folder (`runs/008-release.rst`). They equal cam-12 and
-bpu-7 of run 007, built the same way from commit eddd644. Figures that rest on the SRAMs' typical-only
-timing views and on the specification's SRAM power are estimates. The RTL was frozen at
-commit 00e3033 and changed once since, for a review finding (commit 1f4fdc0).
+Measured at the commits and runs named; the records are in `runs/`. cam-16, bpu-11 and
+eco-2 are the runs of `make signoff` in a fresh clone of release 1.1 (commit 7c1174c) with
+an empty build folder (`runs/011-release.rst`). Their layouts are byte-identical to those of
+cam-13 and bpu-8 (run 008, release 1.0) and of eco-1 (run 010), and every figure is the
+same. "Top" is the ECO'd top that chip integration takes. Where release 1.0's top differs,
+its figure follows in parentheses. Figures that rest on the SRAMs' typical-only timing
+views and on the specification's SRAM power are estimates. The RTL was frozen at commit
+00e3033 and changed since for a review finding (commit 1f4fdc0) and by ECO 1
+(`eco/rtl.patch`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 0.943 ns | partition +24.2 ps; top +30.8 ps | cam-13, bpu-8 (008, a1b4b20) |
-| Hold at FF, every mode | 0 ps | partition +8.0 ps; top +8.0 ps | cam-13, bpu-8 |
-| Flat timing across the hierarchy, every mode at SS and FF | met | +24.1 ps setup (SS, func and bist), +7.9 ps hold (FF); worst path across a partition's edge +130.3 ps setup (SS), +46.1 ps hold (FF) | `make flat-timing` on cam-13 and bpu-8 (008, a1b4b20) |
-| Throughput, pass one and pass two | at least 0.99 points a cycle | 1.0000 and 1.0000 | bench `+test=workload`, cam-13 and bpu-8 |
-| Latency, point to histogram write | at most 40 cycles | 31 cycles | `make probes` (008) |
-| Cells, partition and top (planned) | 28,000 and 17,000 | 35,828 and 25,113 at the first synthesis (`HIST_BANKS` = 4); partition 35,893 and top 26,195 at a1b4b20 | 001, `make synth`; cam-13, bpu-8 |
-| Partition die | at most 36,000 um2 | 274.32 x 130.68 um, 35,848 um2 | cam-13 (008) |
-| Top die | at most 214,500 um2 | 564.624 x 376.92 um, 212,818 um2 | bpu-8 (008) |
-| Partition utilization, routed | 54%, within 0.5 points | 54.1% | `tests/check_targets.py`, 008 |
-| SLVT share | at most 25% of cells | partition 8.0%, top 9.1% | `tests/check_targets.py`, 008 |
-| Plain top channels | at most 12 um | 11.66 um | `tests/check_targets.py`, 008 |
-| Scan chains | at most 32, 1,500 flops, 5% | 32 chains; partition 1,299 to 1,300, top 811 to 812 | `tests/check_targets.py`, 008 |
-| Scan shift simulation, final netlists | every chain passes | 32 of 32 | `make scan-sim`, 008 |
-| BIST on every macro, gate level | within 20,000 cycles | all 56 fail flags clear; done 2,570 clk cycles after the update of BIST_RUN in the partitions and 2,569 at the top | `make bist-cycles`, 008; sign-off gatesim on both final netlists from four start states |
-| Static IR drop at pass-two power | partition 0.4%, top 2.0% (3% in all at 1.25 times) | partition 0.272%; top 0.560% (estimates) | cam-13, bpu-8 |
-| Static IR drop, BIST workload | as above | partition 0.264%; top 0.517% (own analysis, estimates) | `make bist-ir`, 008 |
-| Power over pass two of the workload | none | partition 96.3 mW; whole block 442.5 mW (estimates) | cam-13, bpu-8 |
-| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 008 |
-| DRC and LVS | clean | clean at both levels | cam-13, bpu-8 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at both levels from `make signoff` in a fresh clone: partition 27 checks (cam-13), top 28 checks with `levels` and both die-area goals (bpu-8); `runs/signoff-arran_*.txt` | 008, a1b4b20 |
-| ECO 1: sign-off of the ECO'd top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks with `frozen` and seven goals; setup +30.6 ps at SS, hold +8.0 ps at FF, drop 0.560%, 442.4 mW (estimates); `runs/signoff-arran_bpu_eco.txt` | eco-1 (010, layout from 2e84447's scripts, configuration 7454462) |
-| ECO 1: cells added, removed, moved; nets rerouted | at most 150, 300, 10; 1,000 (set from the plan) | 128, 171, 0; 484 | eco-1 (010) |
-| ECO 1: own checks on the ECO'd top | pass | scan shift 32 of 32 chains (top 794 to 812 flops); BIST done with 56 flags clear after 2,570 and 2,569 cycles; flat timing +23.1 ps setup, +7.9 ps hold; BIST drop 0.517%; latency 31 cycles; targets pass | `make eco-scan-sim`, `eco-bist-cycles`, `eco-flat-timing`, `eco-bist-ir`, `eco-probes`, `eco-targets` (010) |
-| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** at both levels: partition 30 checks with `lock`, `faults` (4 of 4) and `record` (cam-14), top 31 checks with `lock`, `levels`, three goals, `faults` (8 of 8) and `record` (bpu-9); `runs/release-arran_*.txt` | 008, a1b4b20 |
+| Core clock, setup at SS, every mode | 0.943 ns | partition +24.2 ps; top +30.6 ps (+30.8 ps) | cam-16, eco-2 (bpu-11); 011, 7c1174c |
+| Hold at FF, every mode | 0 ps | partition +8.0 ps; top +8.0 ps | cam-16, eco-2 (bpu-11) |
+| Flat timing across the hierarchy, every mode at SS and FF | met | +23.1 ps setup at SS (+24.1 ps), +7.9 ps hold at FF | `make eco-flat-timing` (`make flat-timing`), 011 |
+| Throughput, pass one and pass two | at least 0.99 points a cycle | 1.0000 and 1.0000 | bench `+test=workload`, cam-16, eco-2 |
+| Latency, point to histogram write | at most 40 cycles | 31 cycles | `make eco-probes`, `make probes`, 011 |
+| Cells, partition and top (planned) | 28,000 and 17,000 | 35,828 and 25,113 at the first synthesis (`HIST_BANKS` = 4); partition 35,893 and top 25,947 (26,195) at 7c1174c | 001, `make synth`; cam-16, eco-2 (bpu-11) |
+| Partition die | at most 36,000 um2 | 274.32 x 130.68 um, 35,848 um2 | cam-16 (011) |
+| Top die | at most 214,500 um2 | 564.624 x 376.92 um, 212,818 um2 | eco-2, bpu-11 (011) |
+| Partition utilization, routed | 54%, within 0.5 points | 54.1% | `tests/check_targets.py`, 011 |
+| SLVT share | at most 25% of cells | partition 8.0%, top 9.1% | `make eco-targets`, `tests/check_targets.py`, 011 |
+| Plain top channels | at most 12 um | 11.66 um | `tests/check_targets.py`, 011 |
+| Scan chains | at most 32, 1,500 flops, 5% | 32 chains; partition 1,299 to 1,300, top 794 to 812 (811 to 812) | `make eco-targets`, `tests/check_targets.py`, 011 |
+| Scan shift simulation, final netlists | every chain passes | 32 of 32 on both tops | `make eco-scan-sim`, `make scan-sim`, 011 |
+| BIST on every macro, gate level | within 20,000 cycles | all 56 fail flags clear; done 2,570 clk cycles after the update of BIST_RUN in the partitions and 2,569 at the top, on both tops | `make eco-bist-cycles`, `make bist-cycles`, 011; sign-off gatesim on the final netlists from four start states |
+| Static IR drop at pass-two power | partition 0.4%, top 2.0% (3% in all at 1.25 times) | partition 0.272%; top 0.560% (estimates) | cam-16, eco-2 (bpu-11) |
+| Static IR drop, BIST workload | as above | partition 0.264%; top 0.517% (own analysis, estimates) | `make bist-ir`, `make eco-bist-ir`, 011 |
+| Power over pass two of the workload | none | partition 96.3 mW; whole block 442.4 mW (442.5 mW) (estimates) | cam-16, eco-2 (bpu-11) |
+| Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 011 |
+| DRC and LVS | clean | clean at both levels and on the ECO'd top | cam-16, bpu-11, eco-2 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on every configuration from `make signoff` in a fresh clone: partition 28 checks (cam-16), release 1.0's top 29 checks with `levels` and both die-area goals (bpu-11), ECO'd top 30 checks with `frozen`, `levels` and seven goals (eco-2); `runs/signoff-arran_*.txt` | 011, 7c1174c |
+| ECO 1: cells added, removed, moved; nets rerouted | at most 150, 300, 10; 1,000 (set from the plan) | 128, 171, 0; 484 | eco-2 (011), the same as eco-1 (010) |
+| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** on every configuration: partition 30 checks with `lock`, `faults` (4 of 4) and `record` (cam-18), release 1.0's top 31 checks with `lock`, `levels`, three goals, `faults` (8 of 8) and `record` (bpu-12), ECO'd top 32 checks with `lock`, `frozen`, `levels`, seven goals, `faults` (7 of 7) and `record` (eco-3); `runs/release11-arran_*.txt` | 011, 7c1174c |
+
+## Release 1.1
+
+Release 1.1 is commit 7c1174c. It rebuilds from its own checkout with the installed tools:
+`make signoff`, which also writes the hand-off sets, then
+`signoff run signoff/arran_cam.toml --release`,
+`signoff run signoff/arran_bpu.toml -D partition_views=handoff --release` and
+`signoff run signoff/arran_bpu_eco.toml -D partition_views=handoff --release`
+(`runs/011-release.rst`). Chip integration takes the ECO'd top's hand-off set in
+`build/arran_bpu_eco/handoff`. Its files name `arran_bpu`, and its abstract is equal to
+release 1.0's top's. `doc/integration.rst` no longer carries DR-18's rule.
+
+Closed: every target in the table above, sign-off and the release bars on the partition, on
+release 1.0's top and on the ECO'd top, the hand-off views and descriptions, and the
+gate-level scan shift and BIST simulations on the final netlists with the exact BIST run
+length.
+
+Open, and limitations that the release carries:
+
+- Power, static drop and the timing of paths that touch an SRAM rest on the SRAMs'
+  typical-only views and the specification's SRAM power, so they are estimates. The bump
+  feed points assume a 16 um pad, which no document fixes.
+- The partition's timing models are written on the flow's own extraction at every corner.
+  Flat timing on sign-off's slow and fast parasitics is the figure for paths across a
+  partition's edge (`doc/integration.rst`, "Hand-off views").
+- The exact BIST run length comes from one zero-delay simulation, with BIST_RUN updated at
+  one phase of `clk`. The synchronizer can add a cycle in silicon, which the 3,000-cycle
+  wait of the test procedure covers.
+- Sign-off judges a sample: 30 and 20 mutants of one draw, and a share of the DRC windows.
+  The partition's mutant draw 4 stays a listed miss at 25 of 30 (`runs/009-other-draws.rst`,
+  survivors in `tb/README.rst`). Other draws were not run on the release 1.1 build.
+- Reset points e to h (DR-23 and the three reset-window cases in `doc/interface.rst`,
+  "Resets") came after commit 7c1174c. They pass on the patched RTL, and on the ECO'd
+  netlists of the release build in sign-off's `bench` and `gatesim` checks run alone on
+  commit 43d9a49, but no full or release run has included them. Each reset point is tried
+  at one phase of the clocks.
+- The ECO's netlist difference compares cones on 4,096 random patterns, which can miss a
+  difference that only rare values show. The final netlist is proved against the patched RTL
+  by sign-off's `equiv` and `rtl` checks.
+- `make signoff` took 199 minutes in run 011, with a release run sharing the machine for
+  most of it, and 103 minutes without the ECO in run 008.
 
 ## Release 1.0
 
@@ -80,7 +120,7 @@ final netlists with the exact BIST run length.
 Open, and limitations that the release carries:
 
 - DR-18 (`doc/design_review.rst`) stands as an integration rule in release 1.0. ECO 1
-  removes it (below).
+  removes it in release 1.1.
 - Power, static drop and the timing of paths that touch an SRAM rest on the SRAMs'
   typical-only views and the specification's SRAM power, so they are estimates. The bump
   feed points assume a 16 um pad, which no document fixes.
@@ -124,21 +164,10 @@ hand-off set under the released top's name. `make signoff` now goes on to the EC
 sign-off and the own checks on the ECO'd top.
 
 Done: the bench's reset points fail on release 1.0's RTL and pass on the patched RTL and on
-the ECO'd netlist (`bench` and `gatesim` of eco-1); SIGNOFF PASS of the ECO's configuration
-with `equiv` and `rtl` against the patched RTL, `frozen` and its goals; every own check on the
-ECO'd top. Open:
-
-- Release 1.1 is not made: `make signoff` in a fresh clone with the ECO steps, the hand-off
-  views from it, and `signoff run --release` on all three configurations. A release run of
-  the ECO's configuration on the build of eco-1 failed only `levels` and `record`, because
-  the partition's GDS had been rewritten in the build folder in between (`runs/010-eco.rst`). Until release 1.1, `doc/integration.rst` states both tops' rules.
-- The ECO's configuration plants a fault for each own check on the ECO'd top. The release
-  run on the build of eco-1 had only the probes' and scan shift simulation's; the others were
-  seen failing when planted by hand, except flat timing's, which was not tried.
-- Reset points e to h (DR-23: the two resets one after the other or asserted together for one
-  to four `npu_clk` cycles, and beats taken in a reset's window) have run on the patched RTL
-  only, not on the ECO'd netlist or in a sign-off run. Each reset point is tried at one phase
-  of the clocks.
+the ECO'd netlist (`bench` and `gatesim` of eco-1 and eco-2); SIGNOFF PASS of the ECO's
+configuration with `equiv` and `rtl` against the patched RTL, `frozen` and its goals; every
+own check on the ECO'd top, and each own check's planted fault caught in the ECO's release
+run. The ECO is part of release 1.1 (above), and what stays open is listed there.
 
 ## Documents
 
@@ -162,11 +191,12 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 `make signoff` rebuilds both levels from a clean checkout and judges them: layout to GDS
 with the ECO stage, hand-off views, sign-off of the partition and then of the top, and the
 own checks, then ECO 1, its sign-off and the own checks on the ECO'd top. It prints one PASS
-or FAIL line a step and fails on any failure. Without the ECO steps it took 105 minutes on
-15 cores in run 008, and 207 minutes in a clean clone of commit b1a4ff4 on another 15-core
-machine, most of it the top's sign-off. The ECO steps add about 110 minutes (about 15 for
-the layout, 79 for its sign-off in eco-1, and the own checks); `make signoff` with them has
-not yet been timed end to end.
+or FAIL line a step and fails on any failure. In a fresh clone of release 1.1 it took 199
+minutes on 15 cores (run 011), with a release run sharing the machine for most of that
+time: 8 minutes of layout replay, the partition's sign-off 16 minutes, the top's 64, the
+ECO 5 and its sign-off 68, and the own checks about 40. Without the ECO steps it took 103
+minutes in run 008, and 207 minutes in a clean clone of commit b1a4ff4 on another 15-core
+machine.
 
 The test command, which CI runs through `.ci/run`, is
 
