@@ -102,7 +102,8 @@ The die is 564.624 x 376.92 um. Signals use M1 to M7. All signal pins lie on M4 
 at the west and east ends of the spine, between the partitions. The table gives each bus
 with its edge and its extent along that edge, measured up from the die's lower-left
 corner. It is printed by ``flow/pin_table.py`` from the top's abstract
-(``build/arran_bpu/handoff/arran_bpu.lef``, bpu-7, run 007), which gives every pin's shape.
+(``build/arran_bpu_eco/handoff/arran_bpu.lef``, eco-2, run 011, equal to release 1.0's),
+which gives every pin's shape.
 
 .. list-table::
    :header-rows: 1
@@ -252,24 +253,24 @@ drop below is not understated.
      - Run
    * - Power over pass two of the workload, whole block
      - none
-     - 442.5 mW (estimate)
-     - bpu-7, run 007
+     - 442.4 mW (estimate)
+     - eco-2, run 011
    * - Current per rail at 0.7 V
      - none
      - 0.63 A (estimate)
-     - bpu-7, run 007
+     - eco-2, run 011
    * - Static drop inside the top's mesh, workload
      - 2.0%
      - 0.560% (estimate)
-     - bpu-7, run 007
+     - eco-2, run 011
    * - Static drop inside a partition, workload
      - 0.4%
      - 0.272% (estimate)
-     - cam-12, run 007
+     - cam-16, run 011
    * - Static drop during BIST, top and partition
      - 2.0% and 0.4%
      - 0.517% and 0.264% (estimates)
-     - ``make bist-ir``, run 007
+     - ``make eco-bist-ir`` and ``make bist-ir``, run 011
 
 The requirements' limit is 3% of static drop per rail at 1.25 times the pass-two power.
 Drop is linear in current, so at the workload's own power the block may drop 2.4%, which
@@ -296,7 +297,7 @@ BIST: load BIST_RUN, let ``clk`` run at speed for at least 3,000 cycles, then re
 BIST_STATUS (57 bits) and BIST_SIGNATURE (160 bits). A good part reads done, all 56 fail
 flags 0 and every signature equal to ``32'h9983F49E``. On the final netlists the
 partitions' controllers are done 2,570 ``clk`` cycles after the Update of BIST_RUN
-and the top's after 2,569 (``make bist-cycles``, run 007). The synchronizer into
+and the top's after 2,569 (``make eco-bist-cycles``, run 011). The synchronizer into
 ``tap_tck`` can add a cycle in silicon, so 3,000 cycles leave about 400 to spare. Assert
 ``rst_n`` before going back to functional use, because BIST leaves the macros holding test
 patterns. Each level's BIST description (``LEVEL_bist.json``) gives every macro's instance
@@ -310,8 +311,8 @@ high during scan, since the synchronized resets are loaded through the chains. I
 ``test_mode`` the ``npu_clk`` flops are clocked from ``clk``. ``scan_out`` is 0 outside
 ``test_mode``. There are 32 chains, 6 in each partition on ``scan_in[6k+5:6k]`` and
 ``scan_out[6k+5:6k]`` for ``u_cam<k>``, of 1,299 to 1,300 flops, and 8 at the top on bits
-31:24, of 811 to 812 flops (794 to 812 on the top after ECO 1, which removed 25 flops and
-added 4). Each level's scan description (``LEVEL.scan``) lists every
+31:24, of 794 to 812 flops (ECO 1 removed 25 flops and added 4 to release 1.0's 811 to
+812). Each level's scan description (``LEVEL.scan``) lists every
 chain's ports, length and flops in shift order with their clocks, and each lockup latch
 where a chain passes between ``npu_clk`` and ``clk`` flops. The scan shift simulation reads
 the same files. Its first line names the level. Then each chain has a line
