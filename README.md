@@ -58,7 +58,7 @@ views and on the specification's SRAM power are estimates. The RTL was frozen at
 | Power over pass two of the workload | none | partition 96.3 mW; whole block 442.4 mW (442.5 mW) (estimates) | cam-16, eco-2 (bpu-11) |
 | Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 011 |
 | DRC and LVS | clean | clean at both levels and on the ECO'd top | cam-16, bpu-11, eco-2 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on every configuration from `make signoff` in a fresh clone: partition 28 checks (cam-16), release 1.0's top 29 checks with `levels` and both die-area goals (bpu-11), ECO'd top 30 checks with `frozen`, `levels` and seven goals (eco-2); `runs/signoff-arran_*.txt` | 011, 7c1174c |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on every configuration from `make signoff` in a fresh clone: partition 28 checks (cam-16), release 1.0's top 29 checks with `levels` and both die-area goals (bpu-11), ECO'd top 30 checks with `frozen`, `levels` and seven goals (eco-2); `runs/signoff11-arran_*.txt` | 011, 7c1174c |
 | ECO 1: cells added, removed, moved; nets rerouted | at most 150, 300, 10; 1,000 (set from the plan) | 128, 171, 0; 484 | eco-2 (011), the same as eco-1 (010) |
 | Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** on every configuration: partition 30 checks with `lock`, `faults` (4 of 4) and `record` (cam-18), release 1.0's top 31 checks with `lock`, `levels`, three goals, `faults` (8 of 8) and `record` (bpu-12), ECO'd top 32 checks with `lock`, `frozen`, `levels`, seven goals, `faults` (7 of 7) and `record` (eco-3); `runs/release11-arran_*.txt` | 011, 7c1174c |
 
