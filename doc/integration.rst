@@ -9,10 +9,10 @@ Clocks and resets
 -----------------
 
 ``clk`` (1.06 GHz), ``npu_clk`` (800 MHz) and ``tap_tck`` (50 MHz) are asynchronous to
-each other, and the block synchronizes every crossing itself. The SoC must drive
-``npu_clk`` and ``npu_rst_n`` from the NPU's clock domain and ``pt_*``, ``hist_*`` and
-``rst_n`` from the core's. In scan shift and capture every flop runs on ``clk`` at up to
-100 MHz.
+each other, and the block synchronizes every crossing itself. Each clock may run below its
+nominal frequency, at any ratio to the others. The SoC must drive ``npu_clk`` and
+``npu_rst_n`` from the NPU's clock domain and ``pt_*``, ``hist_*`` and ``rst_n`` from the
+core's. In scan shift and capture every flop runs on ``clk`` at up to 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -21,10 +21,10 @@ each other, and the block synchronizes every crossing itself. The SoC must drive
      - Minimum length
      - Clocks during reset
    * - ``rst_n``
-     - 20 ns (16 cycles of ``npu_clk``)
+     - 16 cycles of the slower of ``clk`` and ``npu_clk`` (20 ns at the nominal frequencies)
      - ``clk`` and ``npu_clk`` running
    * - ``npu_rst_n``
-     - 20 ns
+     - 16 cycles of the slower of ``clk`` and ``npu_clk`` (20 ns at the nominal frequencies)
      - ``clk`` and ``npu_clk`` running
    * - ``tap_trst_n``
      - 40 ns (2 cycles of ``tap_tck``)
@@ -309,10 +309,11 @@ Scan: load SCAN_MODE, which sets ``test_mode``, then shift at up to 100 MHz on `
 with ``scan_en`` high, and capture with ``scan_en`` low. Hold ``rst_n`` and ``npu_rst_n``
 high during scan, since the synchronized resets are loaded through the chains. In
 ``test_mode`` the ``npu_clk`` flops are clocked from ``clk``. ``scan_out`` is 0 outside
-``test_mode``. There are 32 chains, 6 in each partition on ``scan_in[6k+5:6k]`` and
-``scan_out[6k+5:6k]`` for ``u_cam<k>``, of 1,299 to 1,300 flops, and 8 at the top on bits
-31:24, of 794 to 812 flops (ECO 1 removed 25 flops and added 4 to release 1.0's 811 to
-812). Each level's scan description (``LEVEL.scan``) lists every
+``test_mode``. Hold ``scan_en`` at 0 in functional use and in BIST. There are 32 chains,
+6 in each partition on ``scan_in[6k+5:6k]`` and ``scan_out[6k+5:6k]`` for ``u_cam<k>``,
+of 1,299 to 1,300 flops, and 8 at the top on bits 31:24, of 794 to 812 flops (ECO 1
+removed 25 flops and added 4 to release 1.0's 811 to 812). Each level's scan description
+(``LEVEL.scan``) lists every
 chain's ports, length and flops in shift order with their clocks, and each lockup latch
 where a chain passes between ``npu_clk`` and ``clk`` flops. The scan shift simulation reads
 the same files. Its first line names the level. Then each chain has a line

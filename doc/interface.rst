@@ -22,7 +22,8 @@ Top ports
      - in
      - 1
      - -
-     - Core clock, 1.06 GHz (0.943 ns). 100 MHz in scan shift and capture.
+     - Core clock, 1.06 GHz (0.943 ns). 100 MHz in scan shift and capture. Each clock may
+       run below its nominal frequency, at any ratio to the others.
    * - ``rst_n``
      - in
      - 1
@@ -32,7 +33,8 @@ Top ports
      - in
      - 1
      - -
-     - Segmentation-map stream clock, 800 MHz, asynchronous to ``clk``.
+     - Segmentation-map stream clock, 800 MHz, asynchronous to ``clk``. Each clock may run
+       below its nominal frequency, at any ratio to the others.
    * - ``npu_rst_n``
      - in
      - 1
@@ -87,7 +89,8 @@ Top ports
      - in
      - 1
      - tap_tck
-     - IEEE 1149.1 test access port, 50 MHz.
+     - IEEE 1149.1 test access port, 50 MHz. Each clock may run below its nominal
+       frequency, at any ratio to the others.
    * - ``tap_trst_n``
      - in
      - 1
@@ -102,7 +105,7 @@ Top ports
      - in
      - 1
      - clk
-     - Scan shift enable.
+     - Scan shift enable. Must be 0 except in scan shift.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 32
@@ -215,7 +218,8 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 16 cycles of ``npu_clk`` (20 ns), with ``clk`` and ``npu_clk`` running
+     - 16 cycles of the slower of ``clk`` and ``npu_clk`` (20 ns at the nominal
+       frequencies), with ``clk`` and ``npu_clk`` running
      - Clears all core logic and every partition, the configuration and every map-loaded
        flag. Flushes both sides of the map queue. Clears the TAP's mode register
        (``test_mode``, ``bist_mode``) asynchronously, without ``tap_tck``. Clears the
@@ -224,7 +228,8 @@ Resets
        that ends (at most 300 ``clk`` cycles). A readout in progress ends without
        ``hist_tlast``.
    * - ``npu_rst_n``
-     - 16 cycles of ``npu_clk`` (20 ns), with ``clk`` and ``npu_clk`` running
+     - 16 cycles of the slower of ``clk`` and ``npu_clk`` (20 ns at the nominal
+       frequencies), with ``clk`` and ``npu_clk`` running
      - Cuts the map that was being sent. Every beat already taken on ``seg_*`` stays in
        the map queue and is delivered, except beats that the NPU side drops or discards.
        Keeps the record of the cameras whose whole map of the open set was taken, every
@@ -252,18 +257,20 @@ After a reset the NPU side handles the stream as follows.
   next set. The map that was cut by the reset does not count; its camera drops it when
   its next map begins with a first beat.
 * The NPU side keeps a record of the cameras whose whole map of the open set it has taken
-  and kept. A map for a camera in that record is dropped whole, and still counts towards
-  the set. So after ``npu_rst_n`` alone each camera keeps the map of the open set that it
-  took first, whether it still holds it, is still receiving it, or has already used it in
-  pass two and released it, and a camera whose map was cut takes the resent one. The
-  record is cleared when a set's fourth whole map is taken, and by ``rst_n``.
+  and kept. A packet for a camera in that record, whole or not, is dropped whole, and a
+  whole one still counts towards the set. So after ``npu_rst_n`` alone each camera keeps
+  the map of the open set that it took first, whether it still holds it, is still
+  receiving it, or has already used it in pass two and released it, and a camera whose
+  map was cut takes the resent one. The record is cleared when a set's fourth whole map
+  is taken, and by ``rst_n``.
 * After ``rst_n`` alone, while no map set was started (no beat taken since the last
   fourth map of a set, or since ``npu_rst_n``), the next beat is a first beat and nothing
   is discarded.
 * After ``rst_n`` alone in the middle of a set, the rest of that set is discarded on the
   NPU side: beats up to and including the ``seg_tlast`` that ends the set's fourth map.
-  The first map of the next set is then taken normally. This keeps every camera's map of
-  one frame together.
+  ``rst_n`` does not restart the NPU side's count of beats and maps, so a map that it
+  interrupts still counts towards its set. The first map of the next set is then taken
+  normally. This keeps every camera's map of one frame together.
 
 ``npu_rst_n`` alone may be asserted at any point of a set and of a frame, with the
 outcome above. In release 1.0 (commit a1b4b20) it was not allowed from the pass packet
@@ -515,7 +522,8 @@ Mode register and reset
 ``test_mode`` and ``bist_mode`` come from a two-bit mode register in ``tap_tck``. Update-IR
 of SCAN_MODE or BIST_RUN sets its bit, and the bit stays set when other instructions are
 loaded afterwards, so BIST_STATUS and BIST_SIGNATURE can be read while BIST_RUN holds.
-Loading SCAN_MODE after BIST_RUN sets both bits.
+Loading SCAN_MODE after BIST_RUN sets both bits. Loading BIST_RUN while ``bist_mode`` is
+set has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -530,20 +538,21 @@ Loading SCAN_MODE after BIST_RUN sets both bits.
      - IDCODE, asynchronously
      - Cleared asynchronously
      - 0, asynchronously
-   * - Five ``tap_tck`` cycles with ``tap_tms`` high
+   * - Six ``tap_tck`` cycles with ``tap_tms`` high
      - Test-Logic-Reset
      - IDCODE
      - Cleared
      - 0
    * - ``rst_n`` asserted
-     - Kept
-     - Kept
+     - Kept, and running on ``tap_tck``
+     - Kept, and running on ``tap_tck``
      - Cleared asynchronously
      - 0, asynchronously
 
 After ``tap_trst_n`` or ``rst_n`` is released, the mode register and ``tap_tdo`` stay clear
 for two more rising edges of ``tap_tck``, because their release passes a reset
-synchronizer. The shift registers behind the instruction and data registers have no reset
+synchronizer. ``tap_tdo`` follows its register again from the falling edge after the
+second. The shift registers behind the instruction and data registers have no reset
 and are known after their first capture. ``tap_tdo`` changes on the falling edge of
 ``tap_tck``. It is bit 0 of the instruction register in Shift-IR and bit 0 of the selected
 data register in Shift-DR, and 0 in every other state. It is always driven.
