@@ -7,8 +7,8 @@ pass two until that frame's fourth map has been taken. A reset controller in the
 view of that window. This ECO makes ``npu_rst_n`` alone legal at every point of a set and
 of a frame. It is made on release 1.0's routed top, the way a design is changed after its
 netlist has been handed over: ``rtl/`` and the release's flow scripts stay as they are, so
-that ``make`` still rebuilds release 1.0, and the change stands here as patches and as a
-scripted layout stage on release 1.0's databases.
+that ``make`` still rebuilds release 1.0's databases, and the change stands here as patches
+and as a scripted layout stage on them.
 
 The partition does not change. It is placed four times, and every case below is served
 by a change at the top.
@@ -123,12 +123,14 @@ queue may be cleared by it.
 The flush handshake needs only ``npu_clk`` to run, so a flush that ``rst_n`` starts also
 completes while ``npu_rst_n`` is asserted.
 
-Model, bench and probe change
------------------------------
+Bench and probe change
+----------------------
 
-``eco/bench.patch`` changes the bench's NPU-side bookkeeping to the rule above: a whole map
-kept for a camera already in the open set's record counts towards the set but is not given
-to the model, ``npu_rst_n`` alone no longer withdraws the open set's maps from the model,
+The bench (``tb/arran_tb.sv``) holds the rule above, so release 1.0's top no longer passes
+its ``mapsets`` run, and the partition's bench builds the ECO'd top around the partition
+(``designs/arran_cam.json`` takes the two changed files from the patched copy). The
+bench's NPU-side bookkeeping follows the rule above: a whole map kept for a camera already
+in the open set's record counts towards the set but is not given to the model, ``npu_rst_n`` alone no longer withdraws the open set's maps from the model,
 and the refusal of ``npu_rst_n`` alone in the DR-18 window goes. It adds reset points to the
 ``mapsets`` run under ``+npu_reset_points`` (``+npu_reset_points=NAME`` runs one), which the
 ECO's run list turns on: right after the pass packet that starts pass two, the DR-18 case,
@@ -149,6 +151,8 @@ rule, since the ECO'd top drops a second map for one camera within a set.
 
 ``eco/design.py`` writes the ECO's design description: the release's, with the patched
 files taken from the copy and ``+npu_reset_points`` added to the ``mapsets`` run.
+``make ci`` builds the copy and this description at every landing and runs the ECO's
+bench, coverage and mutant checks and its early sign-off on the synthesized netlist.
 
 Layout method
 -------------
@@ -156,7 +160,7 @@ Layout method
 The ECO is a make target on release 1.0's routed top, ``build/arran_bpu/final.odb``, with
 its own build folder ``build/arran_bpu_eco`` and one checkpoint a step:
 
-#. ``src``: a copy of ``rtl/``, ``model/`` and ``tb/`` with the patches applied.
+#. ``src``: a copy of ``rtl/`` and ``tests/probes/`` with the patches applied.
 #. ``synth``: synthesis of the patched top with the release's script and settings.
 #. ``diff``: the netlist difference. Registers, macros and ports are matched by name. An
    endpoint (a register or macro input, or an output port) is changed when its fan-in
