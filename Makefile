@@ -234,8 +234,25 @@ signoff:
 		|| { echo "SIGN-OFF OF THE PARTITION AND THE ECO'D TOP FAILED"; exit 1; }
 
 # Continuous integration
+# The top that chip integration takes is release 1.0's top after ECO 1. CI builds its patched
+# copy and design description first, so a patch that no longer applies stops it there. Then
+# the bench checks of the ECO'd top, which also hold the partition inside it, run beside the
+# flow through placement and the early runs. Release 1.0's top no longer passes the bench,
+# which holds ECO 1's behaviour of npu_rst_n, but its flow places the ECO's start, so CI still
+# places it and runs its early sign-off. The ECO has no placement of its own, so its early
+# run reads its synthesized netlist.
+CI_BENCH_JOBS ?= 7
+.PHONY: ci-bench ci-flow
+
 ci:
-	signoff run signoff/$(TOP).toml -j 8 --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-src $(eco_dir)/design.json
+	$(MAKE) -j 2 --output-sync=recurse ci-bench ci-flow
+
+ci-bench:
+	signoff run signoff/$(eco_level).toml -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(PARTITION).toml --only lock,design
+
+ci-flow:
 	$(MAKE) LEVEL=$(PARTITION) place
 	mkdir -p build/$(PARTITION)/check
 	CHECK_LAYOUT=build/$(PARTITION)/scan_stitch.odb $(PNR) flow/check.tcl > build/$(PARTITION)/check/placed.log 2>&1 \
@@ -261,11 +278,13 @@ ci:
 # early run reads the placed and stitched layout.
 	$(MAKE) LEVEL=$(TOP) place
 	signoff run signoff/$(TOP).toml --early build/$(TOP)/scan_stitch.def
+	$(MAKE) eco-synth
+	signoff run signoff/$(eco_level).toml --early $(eco_dir)/synth/netlist.v
 	$(MAKE) LEVEL=$(PARTITION) check-layout
 	$(MAKE) check-layout-bad
 
 clean:
-	rm -rf build/$(PARTITION) build/$(TOP) build/signoff
+	rm -rf build/$(PARTITION) build/$(TOP) $(eco_dir) build/signoff
 
 include tools/probes.mk
 include tools/scan.mk
