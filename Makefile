@@ -239,8 +239,9 @@ signoff:
 # the bench checks of the ECO'd top, which also hold the partition inside it, run beside the
 # flow through placement and the early runs. Release 1.0's top no longer passes the bench,
 # which holds ECO 1's behaviour of npu_rst_n, but its flow places the ECO's start, so CI still
-# places it and runs its early sign-off. The ECO has no placement of its own, so its early
-# run reads its synthesized netlist.
+# places it and runs its early sign-off. The ECO's early run reads its synthesized netlist
+# placed and stitched by the release's flow, since the top's scan-input exceptions into
+# npu_clk match paths only once its chains are stitched.
 CI_BENCH_JOBS ?= 7
 .PHONY: ci-bench ci-flow
 
@@ -279,7 +280,9 @@ ci-flow:
 	$(MAKE) LEVEL=$(TOP) place
 	signoff run signoff/$(TOP).toml --early build/$(TOP)/scan_stitch.def
 	$(MAKE) eco-synth
-	signoff run signoff/$(eco_level).toml --early $(eco_dir)/synth/netlist.v
+	$(MAKE) LEVEL=$(TOP) level_dir=$(eco_dir)/placed synth_dir=$(eco_dir)/synth -o $(eco_dir)/synth/netlist.v \
+		$(eco_dir)/placed/scan_stitch.odb
+	signoff run signoff/$(eco_level).toml --early $(eco_dir)/placed/scan_stitch.def
 	$(MAKE) LEVEL=$(PARTITION) check-layout
 	$(MAKE) check-layout-bad
 
