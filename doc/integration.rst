@@ -357,14 +357,16 @@ gives the ECO'd netlist's run length.
      - ``flow/final.tcl``
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
      - Parasitics that sign-off timed the slow and the fast corner on
-     - ``make handoff-parasitics`` from the level's sign-off run
+     - ``make handoff-parasitics`` (partition) and ``make eco-handoff-parasitics`` (ECO'd
+       top) from the level's sign-off run
    * - ``LEVEL.sdc``
      - The views constraints as the flow read them
      - ``flow/handoff.tcl``
    * - ``sdc/func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc``, ``views.sdc``
      - Constraints of each mode and of the views, with ``clocks.sdc`` and ``ports.sdc``
        that they read
-     - ``make handoff-parasitics``, copied from ``constraints/LEVEL``
+     - ``make handoff-parasitics`` and ``make eco-handoff``, copied from
+       ``constraints/LEVEL``
    * - ``LEVEL.scan``
      - Scan description
      - ``flow/scan_stitch.tcl``
@@ -380,6 +382,6 @@ and the specification's SRAM power, and are estimates. The timing models of all 
 corners are written on the flow's one extraction (``LEVEL.spef``, the kit's extraction rules
 at their own resistance and capacitance), not on the slow corner's maximum or the fast
 corner's minimum wires, so a model's clock-to-output differs by a few picoseconds from the
-wires that sign-off times. Flat timing across the hierarchy (``make flat-timing``), which
+wires that sign-off times. Flat timing across the hierarchy (``make eco-flat-timing``), which
 reads sign-off's own slow and fast parasitics of both levels, is therefore the figure for
 paths that cross a partition's edge.

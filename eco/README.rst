@@ -152,7 +152,8 @@ rule, since the ECO'd top drops a second map for one camera within a set.
 ``eco/design.py`` writes the ECO's design description: the release's, with the patched
 files taken from the copy and ``+npu_reset_points`` added to the ``mapsets`` run.
 ``make ci`` builds the copy and this description at every landing and runs the ECO's
-bench, coverage and mutant checks and its early sign-off on the synthesized netlist.
+bench, coverage and mutant checks, and its early sign-off on the synthesized netlist placed
+and stitched by the release's flow.
 
 Layout method
 -------------

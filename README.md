@@ -21,9 +21,14 @@ met: 128 cells added, 171 removed, none moved, 484 nets rerouted), and every own
 passed on both tops. `signoff run --release` then passed on all three: the partition
 (cam-18), release 1.0's top (bpu-12) and the ECO'd top (eco-3, 32 checks with `frozen`,
 `levels`, the seven goals and the planted faults of all seven own checks caught), as
-`runs/011-release.rst` records. Chip integration takes the ECO'd top's hand-off set (`build/arran_bpu_eco/handoff`,
-`doc/integration.rst`). Power and drop figures are estimates, since the SRAMs have
-typical-only views.
+`runs/011-release.rst` records. Chip integration takes the ECO'd top's hand-off set
+(`build/arran_bpu_eco/handoff`, `doc/integration.rst`). Power and drop figures are
+estimates, since the SRAMs have typical-only views.
+
+The bench now holds ECO 1's behaviour of `npu_rst_n` (`tb/arran_tb.sv`), which release 1.0's
+top lacks. So `make signoff` and CI judge the partition and the ECO'd top, and release 1.0's
+top is built only as the ECO's start. Its whole sign-off run passes at the commits of
+releases 1.0 and 1.1.
 
 ## Targets and measured results
 
@@ -189,22 +194,34 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the sign-off command `signoff`, wh
 the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 `make signoff` rebuilds both levels from a clean checkout and judges them: layout to GDS
-with the ECO stage, hand-off views, sign-off of the partition and then of the top, and the
-own checks, then ECO 1, its sign-off and the own checks on the ECO'd top. It prints one PASS
-or FAIL line a step and fails on any failure. In a fresh clone of release 1.1 it took 199
-minutes on 15 cores (run 011), with a release run sharing the machine for most of that
-time: 8 minutes of layout replay, the partition's sign-off 16 minutes, the top's 64, the
-ECO 5 and its sign-off 68, and the own checks about 40. Without the ECO steps it took 103
-minutes in run 008, and 207 minutes in a clean clone of commit b1a4ff4 on another 15-core
-machine.
+with the ECO stage, hand-off views, the partition's sign-off and own checks, the own checks
+on release 1.0's top that need no sign-off run, then ECO 1 on release 1.0's routed top, the
+ECO'd top's sign-off and its own checks. It prints one PASS or FAIL line a step and fails
+on any failure. In a fresh clone of release 1.1, which also signed off release 1.0's top, it
+took 199 minutes on 15 cores (run 011), with a release run sharing the machine for most of
+that time: 8 minutes of layout replay, the partition's sign-off 16 minutes, release 1.0's
+top's 64, the ECO 5 and its sign-off 68, and the own checks about 40.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the testbench and the mutant check under `signoff`, the partition's flow through
-placement with its checks, the equivalence check of that netlist against the RTL, the
-early sign-off run on both levels and the layout check. Other targets:
+It builds the ECO's patched copy and design description first, so a patch that no longer
+applies fails CI at once. Then two branches run side by side:
+
+- on the ECO'd top that chip integration takes, `signoff`'s lock, design, bench, coverage and
+  mutant checks (the bench holds the partitions inside the top), and the partition's lock
+  and design checks, since its bench builds the ECO'd top from the same copy;
+- the partition's flow through placement with its checks, the equivalence check of that
+  netlist against the RTL and the partition's early sign-off run; release 1.0's top placed
+  on the partition's early views, with its early run, since its flow places the ECO's
+  start; the synthesis of the patched top, placed and stitched by the same flow, with the
+  ECO configuration's early run on it; then the layout check.
+
+Release 1.0's top has no bench checks in CI, since the bench holds ECO 1's behaviour. The
+ECO's early run reads a stitched placement because the top's scan-input exceptions into
+`npu_clk` match paths only once its chains are stitched. CI took about 15 minutes on 15
+cores (run 012), most of it the ECO'd top's mutant check. Other targets:
 
 | Target | Result |
 |---|---|
@@ -215,13 +232,13 @@ early sign-off run on both levels and the layout check. Other targets:
 | `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | The back-end stages of a level, each from the previous checkpoint |
 | `make handoff LEVEL=arran_cam` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a routed level |
 | `make descriptions` | Scan and BIST descriptions of both levels and the TAP map, beside their views |
-| `make handoff-parasitics` | Sign-off's slow and fast SPEF and the mode constraints, beside each level's views |
-| `make probes` | The latency probe, the four-state reset check and the map-unload probe |
-| `make bist-cycles` | Gate-level BIST through the TAP on both final netlists, with the exact run length |
-| `make scan-sim` | The scan shift simulation through every chain of both final netlists |
-| `make flat-timing` | Timing of the routed top with the partitions flat, every mode at SS and FF |
+| `make handoff-parasitics` | Sign-off's slow and fast SPEF and the mode constraints, beside the partition's views |
+| `make probes` | The latency probe, the four-state reset check and the map-unload probe, on release 1.0's RTL |
+| `make bist-cycles` | Gate-level BIST through the TAP on the partition's and release 1.0's top's final netlists, with the exact run length |
+| `make scan-sim` | The scan shift simulation through every chain of the partition's and release 1.0's top's final netlists |
+| `make flat-timing` | Timing of release 1.0's routed top with the partitions flat, every mode at SS and FF, after a sign-off run of that top |
 | `make bist-ir LEVEL=arran_cam`, then `LEVEL=arran_bpu` | Static IR drop of a routed level during BIST on every macro, against its share of the limit (`tests/bist_ir/README.rst`); `make bist-ir-bad` must catch damaged inputs |
-| `python3 tests/check_targets.py` | SLVT share, routed utilization, channels, chains and layers |
+| `python3 tests/check_targets.py` | SLVT share, routed utilization, channels, chains and layers, with release 1.0's top |
 | `make eco-gds` | ECO 1 on the routed top, from the patched copy (`eco-src`) through `eco-synth`, `eco-diff`, `eco-edit`, `eco-repair` and `eco-final` |
 | `make eco-handoff`, `eco-handoff-parasitics` | The ECO'd top's hand-off set, named as the released top's |
 | `make eco-scan-sim`, `eco-probes`, `eco-bist-cycles`, `eco-flat-timing`, `eco-bist-ir`, `eco-targets` | The own checks on the ECO'd top |
@@ -236,11 +253,13 @@ committed.
 
 ## Sign-off
 
-Each level is judged by `signoff run signoff/LEVEL.toml` from the project's root. The top
-reads the routed partition's views with `-D partition_views=handoff`, after
-`make handoff LEVEL=arran_cam`; CI reads the early views from the partition's placement.
-A partition's run reads the top's bench, so it must be repeated after any change to the
-top's RTL before the top's `levels` check passes. Open items would stand in
+The partition is judged by `signoff run signoff/arran_cam.toml` and the ECO'd top by
+`signoff run signoff/arran_bpu_eco.toml -D partition_views=handoff` from the project's
+root, after `make eco-gds` and `make handoff LEVEL=arran_cam`; CI reads the early views
+from the partition's placement. The partition's run reads the top's bench around the ECO'd
+top (after `make eco-src`), so it must be repeated after any change to the top's RTL or to
+`eco/rtl.patch` before the top's `levels` check passes. `signoff/arran_bpu.toml` judges
+release 1.0's top, which no longer passes the bench. Open items would stand in
 `signoff/pending`; none is open. The own checks that the command does not make are the
 probes, the BIST run-length probe, the scan shift simulation, flat timing, the
 BIST-workload drop analysis, the layout check and `tests/check_targets.py`. Each one's bad
