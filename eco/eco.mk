@@ -74,9 +74,13 @@ $(eco_dir)/final.gds: $(eco_dir)/final.def flow/gds.py
 		|| { tail -20 $(eco_dir)/final/gds.log; exit 1; }
 	tail -1 $(eco_dir)/final/gds.log
 
-# Map of the changed cells over the whole die and around the map queue
+# Layout picture of the ECO'd top, and maps of the changed cells over the whole die and
+# around the map queue
 .PHONY: eco-picture
 eco-picture: $(eco_dir)/final.def
+	QT_QPA_PLATFORM=offscreen BLOCK_LEFS=build/$(PARTITION)/handoff/$(PARTITION).lef DEF=$< PICTURE_ROUTING=1 \
+		PNG=$(eco_dir)/$(TOP).png WIDTH=$(PICTURE_WIDTH) openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(eco_dir)/picture.log 2>&1 || { tail -20 $(eco_dir)/picture.log; exit 1; }
 	EXTRA_LEFS=build/$(PARTITION)/handoff/$(PARTITION).lef python3 eco/change_map.py \
 		build/$(TOP)/final.def $(eco_dir)/final.def $(eco_dir)/changes.png --width 900
 	EXTRA_LEFS=build/$(PARTITION)/handoff/$(PARTITION).lef python3 eco/change_map.py \
