@@ -379,3 +379,43 @@ report lines.
      - 0 (ECO route)
      - 0
      - 5,347
+   * - :doc:`012-ci`
+     - arran_bpu (ECO 1), arran_cam
+     - 245ef6f
+     - CI on the ECO'd top: lock, design, bench, coverage and mutants, early runs on placed layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`013-signoff` cam-19
+     - arran_cam
+     - 3ca2992
+     - make signoff in a fresh clone, bench that holds ECO 1
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418
+   * - :doc:`013-signoff` eco-4
+     - arran_bpu (ECO 1)
+     - 3ca2992
+     - make signoff in a fresh clone, sign-off of the ECO'd top, bench that holds ECO 1
+     - +30.6
+     - 0
+     - +8.0 (FF)
+     - 0 (ECO route)
+     - 0
+     - 5,347
+   * - :doc:`013-signoff` cam-20
+     - arran_cam
+     - 3ca2992
+     - release sign-off on the layout of cam-19
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418

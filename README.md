@@ -9,7 +9,7 @@ top (`arran_bpu`) counts the results in a 64 x 64 x 8 class histogram and stream
 on request. It is built in ASAP7 for 1.06 GHz, with 56 SRAM macros, full scan, March C-
 memory BIST and an IEEE 1149.1 TAP.
 
-![Routed top level](runs/arran_bpu.png)
+![Routed ECO'd top, run 013 (make eco-picture)](runs/arran_bpu.png)
 
 Both levels are **signed off**, and **release 1.1 is commit 7c1174c**: release 1.0 (commit
 a1b4b20) with **ECO 1** on the top, which makes `npu_rst_n` alone legal at every point of a
@@ -28,7 +28,10 @@ estimates, since the SRAMs have typical-only views.
 The bench now holds ECO 1's behaviour of `npu_rst_n` (`tb/arran_tb.sv`), which release 1.0's
 top lacks. So `make signoff` and CI judge the partition and the ECO'd top, and release 1.0's
 top is built only as the ECO's start. Its whole sign-off run passes at the commits of
-releases 1.0 and 1.1.
+releases 1.0 and 1.1. In a fresh clone of commit 3ca2992, which holds that bench, `make
+signoff` gave SIGNOFF PASS on the partition (cam-19) and on the ECO'd top (eco-4) with every
+figure as before, and `signoff run --release` passed on the partition (cam-20)
+(`runs/013-signoff.rst`).
 
 ## Targets and measured results
 
@@ -36,7 +39,8 @@ Measured at the commits and runs named; the records are in `runs/`. cam-16, bpu-
 eco-2 are the runs of `make signoff` in a fresh clone of release 1.1 (commit 7c1174c) with
 an empty build folder (`runs/011-release.rst`). Their layouts are byte-identical to those of
 cam-13 and bpu-8 (run 008, release 1.0) and of eco-1 (run 010), and every figure is the
-same. "Top" is the ECO'd top that chip integration takes. Where release 1.0's top differs,
+same. cam-19 and eco-4, the runs of `make signoff` on commit 3ca2992 with the bench that
+holds ECO 1, gave every figure again (`runs/013-signoff.rst`). "Top" is the ECO'd top that chip integration takes. Where release 1.0's top differs,
 its figure follows in parentheses. Figures that rest on the SRAMs' typical-only timing
 views and on the specification's SRAM power are estimates. The RTL was frozen at commit
 00e3033 and changed since for a review finding (commit 1f4fdc0) and by ECO 1
@@ -63,9 +67,9 @@ views and on the specification's SRAM power are estimates. The RTL was frozen at
 | Power over pass two of the workload | none | partition 96.3 mW; whole block 442.4 mW (442.5 mW) (estimates) | cam-16, eco-2 (bpu-11) |
 | Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 011 |
 | DRC and LVS | clean | clean at both levels and on the ECO'd top | cam-16, bpu-11, eco-2 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on every configuration from `make signoff` in a fresh clone: partition 28 checks (cam-16), release 1.0's top 29 checks with `levels` and both die-area goals (bpu-11), ECO'd top 30 checks with `frozen`, `levels` and seven goals (eco-2); `runs/signoff11-arran_*.txt` | 011, 7c1174c |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on every configuration from `make signoff` in a fresh clone: partition 28 checks (cam-16), release 1.0's top 29 checks with `levels` and both die-area goals (bpu-11), ECO'd top 30 checks with `frozen`, `levels` and seven goals (eco-2); `runs/signoff11-arran_*.txt`. With the bench that holds ECO 1: partition (cam-19) and ECO'd top (eco-4), the same checks; `runs/signoff13-arran_*.txt` | 011, 7c1174c; 013, 3ca2992 |
 | ECO 1: cells added, removed, moved; nets rerouted | at most 150, 300, 10; 1,000 (set from the plan) | 128, 171, 0; 484 | eco-2 (011), the same as eco-1 (010) |
-| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** on every configuration: partition 30 checks with `lock`, `faults` (4 of 4) and `record` (cam-18), release 1.0's top 31 checks with `lock`, `levels`, three goals, `faults` (8 of 8) and `record` (bpu-12), ECO'd top 32 checks with `lock`, `frozen`, `levels`, seven goals, `faults` (7 of 7) and `record` (eco-3); `runs/release11-arran_*.txt` | 011, 7c1174c |
+| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** on every configuration: partition 30 checks with `lock`, `faults` (4 of 4) and `record` (cam-18), release 1.0's top 31 checks with `lock`, `levels`, three goals, `faults` (8 of 8) and `record` (bpu-12), ECO'd top 32 checks with `lock`, `frozen`, `levels`, seven goals, `faults` (7 of 7) and `record` (eco-3); `runs/release11-arran_*.txt`. With the bench that holds ECO 1: partition (cam-20), the same checks; `runs/release13-arran_cam.txt` | 011, 7c1174c; 013, 3ca2992 |
 
 ## Release 1.1
 
@@ -98,10 +102,10 @@ Open, and limitations that the release carries:
   The partition's mutant draw 4 stays a listed miss at 25 of 30 (`runs/009-other-draws.rst`,
   survivors in `tb/README.rst`). Other draws were not run on the release 1.1 build.
 - Reset points e to h (DR-23 and the three reset-window cases in `doc/interface.rst`,
-  "Resets") came after commit 7c1174c. They pass on the patched RTL, and on the ECO'd
-  netlists of the release build in sign-off's `bench` and `gatesim` checks run alone on
-  commit 43d9a49, but no full or release run has included them. Each reset point is tried
-  at one phase of the clocks.
+  "Resets") came after commit 7c1174c, so release 1.1's runs did not include them. They
+  pass in the `bench` and `gatesim` checks of the ECO'd top's full sign-off run on commit
+  3ca2992 (eco-4, run 013), on the patched RTL and on the synthesized and final netlists.
+  Each reset point is tried at one phase of the clocks.
 - The ECO's netlist difference compares cones on 4,096 random patterns, which can miss a
   difference that only rare values show. The final netlist is proved against the patched RTL
   by sign-off's `equiv` and `rtl` checks.
@@ -197,10 +201,10 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 with the ECO stage, hand-off views, the partition's sign-off and own checks, the own checks
 on release 1.0's top that need no sign-off run, then ECO 1 on release 1.0's routed top, the
 ECO'd top's sign-off and its own checks. It prints one PASS or FAIL line a step and fails
-on any failure. In a fresh clone of release 1.1, which also signed off release 1.0's top, it
-took 199 minutes on 15 cores (run 011), with a release run sharing the machine for most of
-that time: 8 minutes of layout replay, the partition's sign-off 16 minutes, release 1.0's
-top's 64, the ECO 5 and its sign-off 68, and the own checks about 40.
+on any failure. In a fresh clone of commit 3ca2992 it took 232 minutes on 15 cores
+(run 013), with a release run and CI sharing the machine for part of that time: 24 minutes
+of layout replay, the partition's sign-off 27, the ECO'd top's 114, and the own checks
+about 65.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -220,8 +224,9 @@ applies fails CI at once. Then two branches run side by side:
 
 Release 1.0's top has no bench checks in CI, since the bench holds ECO 1's behaviour. The
 ECO's early run reads a stitched placement because the top's scan-input exceptions into
-`npu_clk` match paths only once its chains are stitched. CI took about 15 minutes on 15
-cores (run 012), most of it the ECO'd top's mutant check. Other targets:
+`npu_clk` match paths only once its chains are stitched. CI took 14.4 minutes on 15
+cores (run 012), most of it the ECO'd top's mutant check, and 16.2 minutes with `make
+signoff` sharing the machine (run 013). Other targets:
 
 | Target | Result |
 |---|---|
