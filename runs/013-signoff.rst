@@ -5,8 +5,8 @@ Commit 3ca2992 holds the locked bench, which holds ECO 1's behaviour of ``npu_rs
 partition's bench built around the ECO'd top, ``make signoff`` on the partition and the
 ECO'd top, and CI on the ECO'd top (``runs/012-ci.rst``). None of the layout inputs
 changed since release 1.1 (commit 7c1174c). We cloned 3ca2992 beside the working copy, with
-an empty build folder, and ran ``make signoff``, ``signoff run --release`` on the partition,
-and ``.ci/run`` in a second fresh clone with an empty ``HOME``.
+an empty build folder, and ran ``make signoff``, ``signoff run --release`` on the partition and
+on the ECO'd top, and ``.ci/run`` in a second fresh clone with an empty ``HOME``.
 
 make signoff
 ------------
@@ -90,10 +90,10 @@ Own checks in the same run:
      - pass, top chains 811 to 812 flops
      - pass, top chains 794 to 812 flops (2.2% spread)
 
-Release run
------------
+Release runs
+------------
 
-The release run used the clone in place, with its own ``--out``. The clone stands
+The release runs used the clone in place, each with its own ``--out``. The clone stands
 beside the working copy, so ``lock`` had the locked limits to compare.
 
 .. list-table::
@@ -106,9 +106,14 @@ beside the working copy, so ``lock`` had the locked limits to compare.
        sign-off
      - SIGNOFF PASS, 30 checks: ``lock`` 3 of 3, ``faults`` 4 of 4, ``record`` 18 of 18
      - 118 minutes, 3 cores, beside ``make signoff``
+   * - arran_bpu_eco (eco-5), ``-D partition_views=handoff``, started as ``make signoff``
+       wrote the ECO'd top's own checks
+     - SIGNOFF PASS, 32 checks: ``lock`` 2 of 2, ``frozen`` 6 of 6, ``levels``, 7 goals,
+       ``faults`` 7 of 7, ``record`` 19 of 19
+     - 125 minutes, 12 cores
 
-``runs/release13-arran_cam.txt`` holds every check line. The figures equal those of ``make
-signoff`` above, and ``record`` found every figure as in
+``runs/release13-arran_cam.txt`` and ``runs/release13-arran_bpu_eco.txt`` hold every check
+line. The figures equal those of ``make signoff`` above, and ``record`` found every figure as in
 ``runs/signoff.csv``.
 
 CI
@@ -128,6 +133,6 @@ The partition's lock (3 of 3) and design (14 of 14) checks, and the early runs o
 partition, release 1.0's placed top and the ECO's placed netlist, passed; each damaged case
 of the placement check and of the layout check was caught.
 
-Not run here: the ECO'd top's release run on this commit, other ``--seed`` draws of the
+Not run here: other ``--seed`` draws of the
 mutants and of the DRC windows, and a release run of release 1.0's top, which no longer
 passes the bench (``runs/012-ci.rst``).

@@ -419,3 +419,13 @@ report lines.
      - 2 (global route)
      - 0
      - 6,418
+   * - :doc:`013-signoff` eco-5
+     - arran_bpu (ECO 1)
+     - 3ca2992
+     - release sign-off on the layout of eco-4
+     - +30.6
+     - 0
+     - +8.0 (FF)
+     - 0 (ECO route)
+     - 0
+     - 5,347

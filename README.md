@@ -30,7 +30,7 @@ top lacks. So `make signoff` and CI judge the partition and the ECO'd top, and r
 top is built only as the ECO's start. Its whole sign-off run passes at the commits of
 releases 1.0 and 1.1. In a fresh clone of commit 3ca2992, which holds that bench, `make
 signoff` gave SIGNOFF PASS on the partition (cam-19) and on the ECO'd top (eco-4) with every
-figure as before, and `signoff run --release` passed on the partition (cam-20)
+figure as before, and `signoff run --release` passed on both (cam-20, eco-5)
 (`runs/013-signoff.rst`).
 
 ## Targets and measured results
@@ -69,7 +69,7 @@ views and on the specification's SRAM power are estimates. The RTL was frozen at
 | DRC and LVS | clean | clean at both levels and on the ECO'd top | cam-16, bpu-11, eco-2 |
 | Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on every configuration from `make signoff` in a fresh clone: partition 28 checks (cam-16), release 1.0's top 29 checks with `levels` and both die-area goals (bpu-11), ECO'd top 30 checks with `frozen`, `levels` and seven goals (eco-2); `runs/signoff11-arran_*.txt`. With the bench that holds ECO 1: partition (cam-19) and ECO'd top (eco-4), the same checks; `runs/signoff13-arran_*.txt` | 011, 7c1174c; 013, 3ca2992 |
 | ECO 1: cells added, removed, moved; nets rerouted | at most 150, 300, 10; 1,000 (set from the plan) | 128, 171, 0; 484 | eco-2 (011), the same as eco-1 (010) |
-| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** on every configuration: partition 30 checks with `lock`, `faults` (4 of 4) and `record` (cam-18), release 1.0's top 31 checks with `lock`, `levels`, three goals, `faults` (8 of 8) and `record` (bpu-12), ECO'd top 32 checks with `lock`, `frozen`, `levels`, seven goals, `faults` (7 of 7) and `record` (eco-3); `runs/release11-arran_*.txt`. With the bench that holds ECO 1: partition (cam-20), the same checks; `runs/release13-arran_cam.txt` | 011, 7c1174c; 013, 3ca2992 |
+| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** on every configuration: partition 30 checks with `lock`, `faults` (4 of 4) and `record` (cam-18), release 1.0's top 31 checks with `lock`, `levels`, three goals, `faults` (8 of 8) and `record` (bpu-12), ECO'd top 32 checks with `lock`, `frozen`, `levels`, seven goals, `faults` (7 of 7) and `record` (eco-3); `runs/release11-arran_*.txt`. With the bench that holds ECO 1: partition (cam-20) and ECO'd top (eco-5), the same checks; `runs/release13-arran_*.txt` | 011, 7c1174c; 013, 3ca2992 |
 
 ## Release 1.1
 
