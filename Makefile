@@ -116,11 +116,8 @@ $(level_dir)/handoff/$(LEVEL).lef: $(level_dir)/final.odb $(level_dir)/final.gds
 # Sign-off extracts the routed layout with the kit's rules and its own via resistances, and
 # times the slow and the fast corner on the files copied here. They are taken only from a
 # run that read this level's final DEF.
-# HANDOFF_LEVELS names the levels, by default the partition alone, since release 1.0's top is
-# signed off only at the commits of its releases (README).
-HANDOFF_LEVELS ?= $(PARTITION)
 handoff-parasitics:
-	for level in $(HANDOFF_LEVELS); do \
+	for level in $(PARTITION) $(TOP); do \
 		run=build/signoff/$$level; \
 		cmp -s build/$$level/final.def $$run/layout/final.def \
 			|| { echo "sign-off run $$run did not read build/$$level/final.def"; exit 1; }; \
@@ -128,8 +125,8 @@ handoff-parasitics:
 		cp $$run/parasitics/FF.spef build/$$level/handoff/$${level}_fast.spef; \
 		mkdir -p build/$$level/handoff/sdc; \
 		cp constraints/$$level/*.sdc build/$$level/handoff/sdc/; \
-		ls build/$$level/handoff; \
 	done
+	ls build/$(PARTITION)/handoff build/$(TOP)/handoff
 
 # Partition views for the top, the abstract and a timing model at each corner
 views: $(level_dir)/views/$(LEVEL).lef
@@ -184,15 +181,12 @@ pictures:
 		echo build/$$level/$$level.png; \
 	done
 
-# Sign-off of the partition and of the top after ECO 1
-# Builds both levels to GDS, the ECO stage included, writes the hand-off views, signs off
-# the partition and runs the own checks that sign-off does not make. Then ECO 1 is made on
-# release 1.0's routed top and the ECO'd top is signed off on the routed partition's views,
-# with its own checks. The bench holds ECO 1's behaviour of npu_rst_n, so release 1.0's top is
-# built as the ECO's start but not signed off here. The partition's bench builds the ECO'd
-# top around it from the patched copy (eco-src). Each step prints one line, a failed step
-# does not stop the later ones, and any failure fails the target. The log of each step is in
-# build/signoff_steps.
+# Sign-off of both levels and of ECO 1
+# Builds every level to GDS, the ECO stage included, writes the hand-off views, signs off
+# the partition and then the top on the routed partition's views, and runs the own checks
+# that sign-off does not make. Then ECO 1 is made on the routed top and signed off, with
+# the own checks on the ECO'd top. Each step prints one line, a failed step does not stop the
+# later ones, and any failure fails the target. The log of each step is in build/signoff_steps.
 SIGNOFF_JOBS ?= 14
 signoff_steps_dir = build/signoff_steps
 signoff_verdict = tail -1 $(signoff_steps_dir)/$(1).log | grep -q "^SIGNOFF PASS"
@@ -207,14 +201,16 @@ signoff:
 	step layout-$(TOP) $(MAKE) LEVEL=$(TOP) PARTITION_VIEWS=handoff gds; \
 	step handoff-$(TOP) $(MAKE) LEVEL=$(TOP) PARTITION_VIEWS=handoff handoff; \
 	step descriptions $(MAKE) descriptions THREADS=2; \
-	step eco-src $(MAKE) eco-src; \
 	step signoff-$(PARTITION) sh -c 'signoff run signoff/$(PARTITION).toml --record -j $(SIGNOFF_JOBS) \
 		&& $(call signoff_verdict,signoff-$(PARTITION))'; \
+	step signoff-$(TOP) sh -c 'signoff run signoff/$(TOP).toml -D partition_views=handoff --record -j $(SIGNOFF_JOBS) \
+		&& $(call signoff_verdict,signoff-$(TOP))'; \
 	step handoff-parasitics $(MAKE) handoff-parasitics; \
 	step flat-timing-runs $(MAKE) flat-timing-runs; \
 	step scan-sim $(MAKE) scan-sim; \
 	step probes $(MAKE) probes; \
 	step bist-cycles $(MAKE) bist-cycles THREADS=2; \
+	step flat-timing $(MAKE) flat-timing; \
 	step bist-ir-$(PARTITION) $(MAKE) LEVEL=$(PARTITION) bist-ir; \
 	step bist-ir-$(TOP) $(MAKE) LEVEL=$(TOP) bist-ir THREADS=2; \
 	step targets python3 tests/check_targets.py; \
@@ -230,18 +226,16 @@ signoff:
 	step eco-bist-ir $(MAKE) eco-bist-ir THREADS=2; \
 	step eco-targets $(MAKE) eco-targets; \
 	step eco-handoff sh -c '$(MAKE) eco-handoff THREADS=2 && $(MAKE) eco-handoff-parasitics'; \
-	test $$status -eq 0 && echo "SIGN-OFF OF THE PARTITION AND THE ECO'D TOP PASSED" \
-		|| { echo "SIGN-OFF OF THE PARTITION AND THE ECO'D TOP FAILED"; exit 1; }
+	test $$status -eq 0 && echo "SIGN-OFF OF BOTH LEVELS AND THE ECO PASSED" \
+		|| { echo "SIGN-OFF OF BOTH LEVELS AND THE ECO FAILED"; exit 1; }
 
 # Continuous integration
 # The top that chip integration takes is release 1.0's top after ECO 1. CI builds its patched
 # copy and design description first, so a patch that no longer applies stops it there. Then
-# the bench checks of the ECO'd top, which also hold the partition inside it, run beside the
-# flow through placement and the early runs. Release 1.0's top no longer passes the bench,
-# which holds ECO 1's behaviour of npu_rst_n, but its flow places the ECO's start, so CI still
-# places it and runs its early sign-off. The ECO's early run reads its synthesized netlist
-# placed and stitched by the release's flow, since the top's scan-input exceptions into
-# npu_clk match paths only once its chains are stitched.
+# the bench checks of the ECO'd top and of release 1.0's top run beside the flow through
+# placement and the early runs. The ECO's early run reads its synthesized netlist placed and
+# stitched by the release's flow, since the top's scan-input exceptions into npu_clk match
+# paths only once its chains are stitched.
 CI_BENCH_JOBS ?= 7
 .PHONY: ci-bench ci-flow
 
@@ -251,6 +245,7 @@ ci:
 
 ci-bench:
 	signoff run signoff/$(eco_level).toml -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(TOP).toml -j $(CI_BENCH_JOBS) --only lock,design,bench
 	signoff run signoff/$(PARTITION).toml --only lock,design
 
 ci-flow:

@@ -54,9 +54,9 @@
       "rtl/top/bpu_hist_memory.sv",
       "rtl/top/bpu_hist_control.sv",
       "rtl/top/bpu_hist_readout.sv",
-      "build/arran_bpu_eco/src/rtl/top/bpu_map_npu.sv",
+      "rtl/top/bpu_map_npu.sv",
       "rtl/top/bpu_map_fifo.sv",
-      "build/arran_bpu_eco/src/rtl/top/bpu_map_dist.sv",
+      "rtl/top/bpu_map_dist.sv",
       "rtl/top/bpu_map_path.sv",
       "rtl/top/arran_bpu.sv",
       "model/arran_model_pkg.sv",

@@ -7,8 +7,8 @@ pass two until that frame's fourth map has been taken. A reset controller in the
 view of that window. This ECO makes ``npu_rst_n`` alone legal at every point of a set and
 of a frame. It is made on release 1.0's routed top, the way a design is changed after its
 netlist has been handed over: ``rtl/`` and the release's flow scripts stay as they are, so
-that ``make`` still rebuilds release 1.0's databases, and the change stands here as patches
-and as a scripted layout stage on them.
+that ``make`` still rebuilds release 1.0, and the change stands here as patches and as a
+scripted layout stage on release 1.0's databases.
 
 The partition does not change. It is placed four times, and every case below is served
 by a change at the top.
@@ -123,28 +123,165 @@ queue may be cleared by it.
 The flush handshake needs only ``npu_clk`` to run, so a flush that ``rst_n`` starts also
 completes while ``npu_rst_n`` is asserted.
 
-Bench and probe change
-----------------------
+Bench change
+------------
 
-The bench (``tb/arran_tb.sv``) holds the rule above, so release 1.0's top no longer passes
-its ``mapsets`` run, and the partition's bench builds the ECO'd top around the partition
-(``designs/arran_cam.json`` takes the two changed files from the patched copy). The
-bench's NPU-side bookkeeping follows the rule above: a whole map kept for a camera already
-in the open set's record counts towards the set but is not given to the model, ``npu_rst_n`` alone no longer withdraws the open set's maps from the model,
-and the refusal of ``npu_rst_n`` alone in the DR-18 window goes. It adds reset points to the
-``mapsets`` run under ``+npu_reset_points`` (``+npu_reset_points=NAME`` runs one), which the
-ECO's run list turns on: right after the pass packet that starts pass two, the DR-18 case,
-the middle of a fourth map, and each ``npu_clk`` cycle around a set's last beat and its
-crossing into ``clk``. Points e and f assert both resets in either order (DR-23),
-together for one to four ``npu_clk`` cycles or one after the other with nothing, one beat or
-one map taken between them. Points g let the window of ``rst_n`` take the first or the last
-beat of a set, and points h let the window of ``npu_rst_n`` take the last beat of a map of a
-set that ``rst_n`` is discarding. The bench counts a beat taken in the window of ``rst_n``
-as the RTL does, and no longer refuses one that may open a set. Each point is followed by
-the maps that the NPU sends next, with other images for a resent set so that the readouts
-show which copy each camera used, and two whole frames. The model package
-(``model/arran_model_pkg.sv``) takes maps one by one as the bench gives them and needs no
-change.
+``eco/bench.patch`` changes the bench (``tb/arran_tb.sv``) to the rule above. Its NPU-side
+bookkeeping keeps the record of the cameras whose whole map of the open set was taken. A
+later whole map for a camera in the record counts towards the set but is not given to the
+model. The record is emptied at the end of each set and by ``rst_n``. ``npu_rst_n`` alone
+takes nothing back from the model and clears only the set count, so after it the test
+sends the open set again and each camera keeps the map that it took first. When both
+resets overlap, ``rst_n`` empties the record and ``npu_rst_n`` clears the discard, so the
+resent set is taken whole. Resets that do not overlap act on the bookkeeping one after the
+other, each as it would alone. A beat that the NPU offered before ``npu_rst_n`` fell can
+still be taken in the reset's window, and it counts as taken before the reset, so the
+bench applies the reset to its bookkeeping only at the next falling edge of ``npu_clk``,
+when its NPU driver has stopped. The bench counts a beat taken in the window of ``rst_n``
+as the RTL does.
+
+The patch removes what the bench did for DR-18's integration rule: the ``bench
+sequencing:`` refusal of ``npu_rst_n`` alone after a pass two began, the refusal of
+``rst_n`` alone while a first beat of a set may be in its window, and ``+npu_reset_alone``.
+In ``+test=mapsets`` the set sent again after ``npu_rst_n`` with cameras 0 and 1 loaded
+and camera 2 half sent now carries new images, of which cameras 0 and 1 drop theirs and
+keep their first maps.
+
+``+npu_reset_points`` adds the reset points below to the end of ``+test=mapsets``, and
+``+npu_reset_points=NAME`` runs the first frame of that test and then point ``NAME`` alone
+(``a``, ``b``, ``c``, one of the groups ``d`` to ``h`` whole, or one of its points, such as
+``d-2``, ``e1``, ``f2048`` or ``h6143``). The ECO's run list turns it on for the
+``mapsets`` run, which then takes 1,373 us of simulated time and about 14 seconds on the
+RTL. The watchdog allows 2,000 us with ``+npu_reset_points`` and 400 us otherwise. The
+model package (``model/arran_model_pkg.sv``) takes maps one by one as the bench gives them
+and needs no change.
+
+Points ``a`` to ``d`` assert ``npu_rst_n`` alone for its minimum length at 14 places in a
+set and a frame. At each one the NPU sends the open set again, if one was open, and the
+frame around the point is read out, followed by two whole frames of 400 points on new sets.
+The resent maps are new images, so that every readout shows which copy each camera used.
+Each point must give at least 100 pass-two results, and the bench checks whether a set was
+open when the reset fell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Where ``npu_rst_n`` falls
+     - Maps kept
+   * - ``a``
+     - Right after the pass packet that starts pass two is taken, with cameras 0 and 1
+       loaded and camera 2 half sent
+     - Cameras 0 and 1 keep their first maps, cameras 2 and 3 take the resent ones
+   * - ``b``
+     - After partitions 0 to 2 end a pass two of three points, at beat 1,024 of camera 3's
+       map (the case of DR-18)
+     - Cameras 0 to 2 drop the resent maps after using their first ones, camera 3 takes the
+       resent one
+   * - ``c``
+     - At beat 1,024 of the fourth map (camera 2) of a set sent in the order 1, 3, 0, 2,
+       with pass two waiting for it
+     - Cameras 1, 3 and 0 keep their first maps, camera 2 takes the resent one
+   * - ``d-2``
+     - After the second-last beat of a set's fourth map (camera 3) is taken, so the last
+       beat is never offered
+     - Cameras 0 to 2 keep their first maps, camera 3 takes the resent one
+   * - ``d-1``
+     - Between the offer of that last beat and the ``npu_clk`` edge that takes it
+     - Whole set as first sent, because the RTL takes the beat in the reset's window. The
+       bench would send the set again if it did not.
+   * - ``d0`` to ``d8``
+     - 0 to 8 ``npu_clk`` cycles after the cycle in which the last beat was taken, one
+       point a cycle, each 0.2 ns after a falling edge of ``npu_clk``
+     - Whole set as first sent, and the NPU goes on with the next set
+
+The points of ``d`` cover the last beat's way through the map queue into ``clk``. In the RTL
+that beat reaches ``u_cam3``'s ``map_valid`` and ``map_last`` about 4.6 ``npu_clk`` cycles
+after it was taken, and ``map_loaded`` rises about 6.1 cycles after it, so ``d8`` falls well
+after the beat has reached its partition.
+
+Points ``e`` and ``f`` assert both resets, each for its minimum length, either together
+or one after the other (DR-23). Group ``e`` asserts ``npu_rst_n`` first, at beat 1,024 of
+camera 2's map with cameras 0 and 1 loaded, and group ``f`` asserts ``rst_n`` first. The
+number of a point is the count of beats taken between the two resets, or, when negative,
+the count of ``npu_clk`` cycles in which both are asserted. Four such cycles make an
+overlap, and one to three have the same outcome: the two resets act as one. With no common
+cycle they act one after the other, on the beats taken between them. Every point is
+followed by a frame on the maps that the NPU sends next, then by two whole frames on new
+sets, as for the other points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Resets
+     - Maps used in the frame after them
+   * - ``e-4`` to ``e-1``
+     - ``rst_n`` falls four to one ``npu_clk`` cycles before ``npu_rst_n`` rises
+     - The resent set, whole. Its first beat is offered after ``npu_rst_n`` rises, while
+       ``rst_n`` still holds ``seg_tready`` at 0.
+   * - ``e0``
+     - ``rst_n`` falls one ``npu_clk`` cycle after ``npu_rst_n`` rises, and the NPU offers
+       the resent set only once ``rst_n`` has closed ``seg_tready``
+     - The resent set, whole: no set was started since ``npu_rst_n``, so nothing is
+       discarded, and ``rst_n`` has emptied the record of cameras 0 and 1
+   * - ``e1``
+     - ``rst_n`` falls right after the first beat of the resent set is taken. That beat
+       is camera 0's, which the record drops, but it opens the set.
+     - The next set, sent in the order 3, 2, 1, 0. ``rst_n`` discards the rest of the
+       resent set.
+   * - ``f-4`` to ``f-1``
+     - ``rst_n`` at beat 1,024 of camera 2's map, with cameras 0 and 1 whole, and
+       ``npu_rst_n`` falls four to one ``npu_clk`` cycles before ``rst_n`` rises
+     - The resent set, whole
+   * - ``f0``
+     - ``rst_n`` with the maps of cameras 0 and 1 of a set taken and the NPU idle, then
+       ``npu_rst_n`` one ``npu_clk`` cycle after ``rst_n`` rises
+     - The resent set, whole: ``npu_rst_n`` ends the discard that ``rst_n`` started
+   * - ``f1``
+     - As ``f0``, but ``npu_rst_n`` falls right after the first beat of camera 2's map is
+       taken, which is discarded. The window of ``npu_rst_n`` takes the second beat, which
+       is discarded too.
+     - The resent set, whole
+   * - ``f2048``
+     - ``rst_n`` between sets, so nothing is discarded, then camera 1's map of the next set
+       is taken whole, then ``npu_rst_n`` with the NPU idle
+     - Camera 1's first map, and the resent maps of cameras 3, 0 and 2. The resent set
+       comes in the order 1, 3, 0, 2, and the record drops camera 1's copy.
+
+Points ``g`` and ``h`` let the window of a reset take a beat: the reset falls 0.3 ns after
+the falling edge of ``npu_clk`` on which the beat is offered, and the next rising edge takes
+it. The number of a point is the place of that beat in its set of 8,192 (the set is sent
+in the order 0, 1, 2, 3). The beat counts as taken on the NPU side, although the flush or
+the discard drops it. Each point is followed by a frame and two whole frames, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Resets
+     - Maps used in the frame after them
+   * - ``g0``
+     - ``rst_n`` alone between sets, as the first beat of the next set is offered. The
+       window takes beats 0 and 1, which open the set.
+     - The next set, sent in the order 3, 2, 1, 0. The NPU goes on from beat 2, and the
+       rest of the opened set is discarded.
+   * - ``g8191``
+     - ``rst_n`` alone as the last beat of a set is offered. The window takes it, and the
+       set has ended.
+     - The next set, sent in the order 3, 2, 1, 0, and nothing is discarded
+   * - ``h6143``
+     - ``rst_n`` alone with the maps of cameras 0 and 1 of a set taken, then the rest of the
+       set, and ``npu_rst_n`` as camera 2's last beat is offered. The window takes that
+       beat while the discard runs, so camera 2 must not enter the record.
+     - The resent set, whole
+   * - ``h8191``
+     - As ``h6143``, but ``npu_rst_n`` falls as camera 3's last beat is offered, which
+       ends the discarded set
+     - The next set, sent in the order 3, 2, 1, 0
+
+Probe change and design description
+-----------------------------------
 
 ``eco/probes.patch`` gives the map-unload probe a stream that keeps the one-map-per-camera
 rule, since the ECO'd top drops a second map for one camera within a set.
@@ -161,7 +298,7 @@ Layout method
 The ECO is a make target on release 1.0's routed top, ``build/arran_bpu/final.odb``, with
 its own build folder ``build/arran_bpu_eco`` and one checkpoint a step:
 
-#. ``src``: a copy of ``rtl/`` and ``tests/probes/`` with the patches applied.
+#. ``src``: a copy of ``rtl/``, ``model/`` and ``tb/`` with the patches applied.
 #. ``synth``: synthesis of the patched top with the release's script and settings.
 #. ``diff``: the netlist difference. Registers, macros and ports are matched by name. An
    endpoint (a register or macro input, or an output port) is changed when its fan-in

@@ -2,20 +2,20 @@
 
 eco_level := arran_bpu_eco
 eco_dir := build/$(eco_level)
-eco_patches := eco/rtl.patch eco/probes.patch
-eco_sources := $(shell find rtl tests/probes -type f)
+eco_patches := eco/rtl.patch eco/bench.patch eco/probes.patch
+eco_sources := $(shell find rtl model tb tests/probes -type f)
 eco_start := build/$(TOP)/final.odb
 eco_partition_views := $(foreach role,slow typical fast,build/$(PARTITION)/handoff/$(PARTITION)_$(role).lib) \
 	build/$(PARTITION)/handoff/$(PARTITION).lef
 
 .PHONY: eco-src eco-synth eco-diff eco-edit eco-repair eco-final eco-gds eco-scan-sim
 
-# Patched copy of the RTL and probes
+# Patched copy of the RTL, model, bench and probes
 eco-src: $(eco_dir)/src/patched
 $(eco_dir)/src/patched: $(eco_patches) $(eco_sources)
 	rm -rf $(eco_dir)/src
 	mkdir -p $(eco_dir)/src
-	cp -r rtl $(eco_dir)/src/
+	cp -r rtl model tb $(eco_dir)/src/
 	mkdir -p $(eco_dir)/src/tests
 	cp -r tests/probes $(eco_dir)/src/tests/
 	for patch in $(eco_patches); do patch -d $(eco_dir)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done

@@ -49,10 +49,8 @@ flat-timing: $(flat_netlists) flow/flat_timing.tcl
 # Kept runs
 # A sign-off run empties its folder as it starts, and the copy of the project in which
 # sign-off plants a fault holds only a run folder's report. flat-timing-runs therefore keeps
-# a level's report and parasitics under build/flat/runs once it has signed off, and the
-# planted faults time against those. FLAT_KEEP names the levels, by default the partition
-# alone, since release 1.0's top is signed off only at the commits of its releases.
-FLAT_KEEP ?= $(PARTITION)
+# each level's report and parasitics under build/flat/runs once both levels have signed off,
+# and the planted fault times against those.
 flat_runs_dir = $(flat_dir)/runs
 
 define keep_run
@@ -64,8 +62,8 @@ endef
 .PHONY: flat-timing-runs
 flat-timing-runs:
 	rm -rf $(flat_runs_dir)
-	$(if $(filter $(TOP),$(FLAT_KEEP)),$(call keep_run,$(TOP),$(FLAT_TOP_RUN)))
-	$(if $(filter $(PARTITION),$(FLAT_KEEP)),$(call keep_run,$(PARTITION),$(FLAT_PARTITION_RUN)))
+	$(call keep_run,$(TOP),$(FLAT_TOP_RUN))
+	$(call keep_run,$(PARTITION),$(FLAT_PARTITION_RUN))
 
 # The check must turn down a clock that the layout cannot meet: the functional SDC with
 # the core clock at 600 ps.

@@ -1,7 +1,4 @@
-# Arran-BPU top level of release 1.0, with the four camera partitions as hardened blocks
-# It is the start of ECO 1 (signoff/arran_bpu_eco.toml). The bench holds ECO 1's behaviour of
-# npu_rst_n, which this top lacks, so a whole run of it passes only at the commits of releases
-# 1.0 and 1.1 (README). CI runs its early run on the placed top.
+# Arran-BPU top level, with the four camera partitions as hardened blocks
 include = "signoff/arran_bpu.limits.toml"
 design = "designs/arran_bpu.json"
 

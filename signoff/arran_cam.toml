@@ -1,6 +1,4 @@
 # Arran-BPU camera partition, hardened once and placed four times at the top
-# Its bench is the top's, around the ECO'd top: designs/arran_cam.json takes the two files that
-# ECO 1 changes from the patched copy, which make eco-src builds.
 include = "signoff/arran_cam.limits.toml"
 design = "designs/arran_cam.json"
 
