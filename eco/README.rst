@@ -154,7 +154,9 @@ keep their first maps.
 ``mapsets`` run, which then takes 1,373 us of simulated time and about 14 seconds on the
 RTL. The watchdog allows 2,000 us with ``+npu_reset_points`` and 400 us otherwise. The
 model package (``model/arran_model_pkg.sv``) takes maps one by one as the bench gives them
-and needs no change.
+and needs no change. On the ECO'd top, sign-off's default mutant draw catches 27 of 30 and
+17 of 20 with this bench, the six survivors that ``tb/README.rst`` lists for release 1.0's
+top (eco-6, ``runs/014-signoff.rst``).
 
 Points ``a`` to ``d`` assert ``npu_rst_n`` alone for its minimum length at 14 places in a
 set and a frame. At each one the NPU sends the open set again, if one was open, and the

@@ -429,3 +429,53 @@ report lines.
      - 0 (ECO route)
      - 0
      - 5,347
+   * - :doc:`014-signoff` cam-21
+     - arran_cam
+     - c4818f8
+     - make signoff in a fresh clone, release 1.0's bench and ECO 1's bench patch
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418
+   * - :doc:`014-signoff` cam-22
+     - arran_cam
+     - c4818f8
+     - sign-off again on the layout of cam-21, with the lock beside the clone
+     - +24.2
+     - 0
+     - +8.0 (FF)
+     - 2 (global route)
+     - 0
+     - 6,418
+   * - :doc:`014-signoff` bpu-13
+     - arran_bpu
+     - c4818f8
+     - make signoff in a fresh clone, sign-off of release 1.0's top
+     - +30.8
+     - 0
+     - +8.0 (FF)
+     - 1 (global route)
+     - 0
+     - 5,355
+   * - :doc:`014-signoff` eco-6
+     - arran_bpu (ECO 1)
+     - c4818f8
+     - make signoff in a fresh clone, sign-off of the ECO'd top
+     - +30.6
+     - 0
+     - +8.0 (FF)
+     - 0 (ECO route)
+     - 0
+     - 5,347
+   * - :doc:`014-signoff` CI
+     - arran_bpu (ECO 1), arran_bpu, arran_cam
+     - c4818f8
+     - CI in a fresh clone: bench checks of both tops, early runs on placed layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

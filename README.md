@@ -25,13 +25,11 @@ passed on both tops. `signoff run --release` then passed on all three: the parti
 (`build/arran_bpu_eco/handoff`, `doc/integration.rst`). Power and drop figures are
 estimates, since the SRAMs have typical-only views.
 
-The bench now holds ECO 1's behaviour of `npu_rst_n` (`tb/arran_tb.sv`), which release 1.0's
-top lacks. So `make signoff` and CI judge the partition and the ECO'd top, and release 1.0's
-top is built only as the ECO's start. Its whole sign-off run passes at the commits of
-releases 1.0 and 1.1. In a fresh clone of commit 3ca2992, which holds that bench, `make
-signoff` gave SIGNOFF PASS on the partition (cam-19) and on the ECO'd top (eco-4) with every
-figure as before, and `signoff run --release` passed on both (cam-20, eco-5)
-(`runs/013-signoff.rst`).
+In a fresh clone of commit c4818f8, `make signoff` gave SIGNOFF PASS again on all three
+(cam-21, bpu-13, eco-6) with every figure of release 1.1, and every own check on the partition and release 1.0's top passed, and the ECO'd top's scan, BIST, flat-timing and probe checks
+(`runs/014-signoff.rst`). In that clone the partition's and release 1.0's top's runs found
+no lock to compare. A second run of the partition there passed with `lock` 3 of 3 and
+`record` 18 of 18 (cam-22), and CI passed the lock check on every configuration.
 
 ## Targets and measured results
 
@@ -39,10 +37,11 @@ Measured at the commits and runs named; the records are in `runs/`. cam-16, bpu-
 eco-2 are the runs of `make signoff` in a fresh clone of release 1.1 (commit 7c1174c) with
 an empty build folder (`runs/011-release.rst`). Their layouts are byte-identical to those of
 cam-13 and bpu-8 (run 008, release 1.0) and of eco-1 (run 010), and every figure is the
-same. cam-19 and eco-4, the runs of `make signoff` on commit 3ca2992 with the bench that
-holds ECO 1, gave every figure again (`runs/013-signoff.rst`). "Top" is the ECO'd top that chip integration takes. Where release 1.0's top differs,
-its figure follows in parentheses. Figures that rest on the SRAMs' typical-only timing
-views and on the specification's SRAM power are estimates. The RTL was frozen at commit
+same. cam-21, bpu-13 and eco-6, the runs of `make signoff` in a fresh clone of commit
+c4818f8, gave every figure again (`runs/014-signoff.rst`). "Top" is the ECO'd top that chip
+integration takes. Where release 1.0's top differs, its figure follows in parentheses.
+Figures that rest on the SRAMs' typical-only timing views and on the specification's SRAM
+power are estimates. The RTL was frozen at commit
 00e3033 and changed since for a review finding (commit 1f4fdc0) and by ECO 1
 (`eco/rtl.patch`).
 
@@ -67,9 +66,9 @@ views and on the specification's SRAM power are estimates. The RTL was frozen at
 | Power over pass two of the workload | none | partition 96.3 mW; whole block 442.4 mW (442.5 mW) (estimates) | cam-16, eco-2 (bpu-11) |
 | Routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified | `tests/check_targets.py`, 011 |
 | DRC and LVS | clean | clean at both levels and on the ECO'd top | cam-16, bpu-11, eco-2 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on every configuration from `make signoff` in a fresh clone: partition 28 checks (cam-16), release 1.0's top 29 checks with `levels` and both die-area goals (bpu-11), ECO'd top 30 checks with `frozen`, `levels` and seven goals (eco-2); `runs/signoff11-arran_*.txt`. With the bench that holds ECO 1: partition (cam-19) and ECO'd top (eco-4), the same checks; `runs/signoff13-arran_*.txt` | 011, 7c1174c; 013, 3ca2992 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on every configuration from `make signoff` in a fresh clone: partition 28 checks (cam-16), release 1.0's top 29 checks with `levels` and both die-area goals (bpu-11), ECO'd top 30 checks with `frozen`, `levels` and seven goals (eco-2); `runs/signoff11-arran_*.txt`. The same on commit c4818f8: cam-21, bpu-13, eco-6; `runs/signoff14-arran_*.txt` | 011, 7c1174c; 014, c4818f8 |
 | ECO 1: cells added, removed, moved; nets rerouted | at most 150, 300, 10; 1,000 (set from the plan) | 128, 171, 0; 484 | eco-2 (011), the same as eco-1 (010) |
-| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** on every configuration: partition 30 checks with `lock`, `faults` (4 of 4) and `record` (cam-18), release 1.0's top 31 checks with `lock`, `levels`, three goals, `faults` (8 of 8) and `record` (bpu-12), ECO'd top 32 checks with `lock`, `frozen`, `levels`, seven goals, `faults` (7 of 7) and `record` (eco-3); `runs/release11-arran_*.txt`. With the bench that holds ECO 1: partition (cam-20) and ECO'd top (eco-5), the same checks; `runs/release13-arran_*.txt` | 011, 7c1174c; 013, 3ca2992 |
+| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** on every configuration: partition 30 checks with `lock`, `faults` (4 of 4) and `record` (cam-18), release 1.0's top 31 checks with `lock`, `levels`, three goals, `faults` (8 of 8) and `record` (bpu-12), ECO'd top 32 checks with `lock`, `frozen`, `levels`, seven goals, `faults` (7 of 7) and `record` (eco-3); `runs/release11-arran_*.txt` | 011, 7c1174c |
 
 ## Release 1.1
 
@@ -103,8 +102,8 @@ Open, and limitations that the release carries:
   survivors in `tb/README.rst`). Other draws were not run on the release 1.1 build.
 - Reset points e to h (DR-23 and the three reset-window cases in `doc/interface.rst`,
   "Resets") came after commit 7c1174c, so release 1.1's runs did not include them. They
-  pass in the `bench` and `gatesim` checks of the ECO'd top's full sign-off run on commit
-  3ca2992 (eco-4, run 013), on the patched RTL and on the synthesized and final netlists.
+  pass in the `bench` and `gatesim` checks of the ECO'd top's sign-off run on commit
+  c4818f8 (eco-6, run 014), on the patched RTL and on the synthesized and final netlists.
   Each reset point is tried at one phase of the clocks.
 - The ECO's netlist difference compares cones on 4,096 random patterns, which can miss a
   difference that only rare values show. The final netlist is proved against the patched RTL
@@ -198,13 +197,11 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the sign-off command `signoff`, wh
 the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 `make signoff` rebuilds both levels from a clean checkout and judges them: layout to GDS
-with the ECO stage, hand-off views, the partition's sign-off and own checks, the own checks
-on release 1.0's top that need no sign-off run, then ECO 1 on release 1.0's routed top, the
-ECO'd top's sign-off and its own checks. It prints one PASS or FAIL line a step and fails
-on any failure. In a fresh clone of commit 3ca2992 it took 232 minutes on 15 cores
-(run 013), with a release run and CI sharing the machine for part of that time: 24 minutes
-of layout replay, the partition's sign-off 27, the ECO'd top's 114, and the own checks
-about 65.
+with the ECO stage, hand-off views, sign-off of the partition and then of the top, and the
+own checks, then ECO 1, its sign-off and the own checks on the ECO'd top. It prints one PASS
+or FAIL line a step and fails on any failure. In a fresh clone of commit c4818f8 it took
+308 minutes on 15 cores through the ECO'd top's sign-off (run 014), with CI and a second
+sign-off run of the partition sharing the machine for part of that time.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -213,20 +210,18 @@ The test command, which CI runs through `.ci/run`, is
 It builds the ECO's patched copy and design description first, so a patch that no longer
 applies fails CI at once. Then two branches run side by side:
 
-- on the ECO'd top that chip integration takes, `signoff`'s lock, design, bench, coverage and
-  mutant checks (the bench holds the partitions inside the top), and the partition's lock
-  and design checks, since its bench builds the ECO'd top from the same copy;
+- `signoff`'s lock, design, bench, coverage and mutant checks on the ECO'd top that chip
+  integration takes, its lock, design and bench checks on release 1.0's top (the bench
+  holds the partitions inside the top), and the partition's lock and design checks;
 - the partition's flow through placement with its checks, the equivalence check of that
   netlist against the RTL and the partition's early sign-off run; release 1.0's top placed
-  on the partition's early views, with its early run, since its flow places the ECO's
-  start; the synthesis of the patched top, placed and stitched by the same flow, with the
-  ECO configuration's early run on it; then the layout check.
+  on the partition's early views, with its early run; the synthesis of the patched top,
+  placed and stitched by the same flow, with the ECO configuration's early run on it; then
+  the layout check.
 
-Release 1.0's top has no bench checks in CI, since the bench holds ECO 1's behaviour. The
-ECO's early run reads a stitched placement because the top's scan-input exceptions into
-`npu_clk` match paths only once its chains are stitched. CI took 14.4 minutes on 15
-cores (run 012), most of it the ECO'd top's mutant check, and 16.2 minutes with `make
-signoff` sharing the machine (run 013). Other targets:
+The ECO's early run reads a stitched placement because the top's scan-input exceptions into
+`npu_clk` match paths only once its chains are stitched. CI took 24.3 minutes on 15 cores
+(run 014), with `make signoff` sharing the machine. Other targets:
 
 | Target | Result |
 |---|---|
@@ -237,13 +232,13 @@ signoff` sharing the machine (run 013). Other targets:
 | `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | The back-end stages of a level, each from the previous checkpoint |
 | `make handoff LEVEL=arran_cam` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a routed level |
 | `make descriptions` | Scan and BIST descriptions of both levels and the TAP map, beside their views |
-| `make handoff-parasitics` | Sign-off's slow and fast SPEF and the mode constraints, beside the partition's views |
-| `make probes` | The latency probe, the four-state reset check and the map-unload probe, on release 1.0's RTL |
-| `make bist-cycles` | Gate-level BIST through the TAP on the partition's and release 1.0's top's final netlists, with the exact run length |
-| `make scan-sim` | The scan shift simulation through every chain of the partition's and release 1.0's top's final netlists |
-| `make flat-timing` | Timing of release 1.0's routed top with the partitions flat, every mode at SS and FF, after a sign-off run of that top |
+| `make handoff-parasitics` | Sign-off's slow and fast SPEF and the mode constraints, beside each level's views |
+| `make probes` | The latency probe, the four-state reset check and the map-unload probe |
+| `make bist-cycles` | Gate-level BIST through the TAP on both final netlists, with the exact run length |
+| `make scan-sim` | The scan shift simulation through every chain of both final netlists |
+| `make flat-timing` | Timing of the routed top with the partitions flat, every mode at SS and FF |
 | `make bist-ir LEVEL=arran_cam`, then `LEVEL=arran_bpu` | Static IR drop of a routed level during BIST on every macro, against its share of the limit (`tests/bist_ir/README.rst`); `make bist-ir-bad` must catch damaged inputs |
-| `python3 tests/check_targets.py` | SLVT share, routed utilization, channels, chains and layers, with release 1.0's top |
+| `python3 tests/check_targets.py` | SLVT share, routed utilization, channels, chains and layers |
 | `make eco-gds` | ECO 1 on the routed top, from the patched copy (`eco-src`) through `eco-synth`, `eco-diff`, `eco-edit`, `eco-repair` and `eco-final` |
 | `make eco-handoff`, `eco-handoff-parasitics` | The ECO'd top's hand-off set, named as the released top's |
 | `make eco-scan-sim`, `eco-probes`, `eco-bist-cycles`, `eco-flat-timing`, `eco-bist-ir`, `eco-targets` | The own checks on the ECO'd top |
@@ -258,13 +253,13 @@ committed.
 
 ## Sign-off
 
-The partition is judged by `signoff run signoff/arran_cam.toml` and the ECO'd top by
-`signoff run signoff/arran_bpu_eco.toml -D partition_views=handoff` from the project's
-root, after `make eco-gds` and `make handoff LEVEL=arran_cam`; CI reads the early views
-from the partition's placement. The partition's run reads the top's bench around the ECO'd
-top (after `make eco-src`), so it must be repeated after any change to the top's RTL or to
-`eco/rtl.patch` before the top's `levels` check passes. `signoff/arran_bpu.toml` judges
-release 1.0's top, which no longer passes the bench. Open items would stand in
+Each level is judged by `signoff run signoff/LEVEL.toml` from the project's root. The top
+reads the routed partition's views with `-D partition_views=handoff`, after
+`make handoff LEVEL=arran_cam`; CI reads the early views from the partition's placement.
+The ECO'd top is judged by `signoff run signoff/arran_bpu_eco.toml -D
+partition_views=handoff` after `make eco-gds`. A partition's run reads the top's bench, so
+it must be repeated after any change to the top's RTL before the top's `levels` check
+passes. Open items would stand in
 `signoff/pending`; none is open. The own checks that the command does not make are the
 probes, the BIST run-length probe, the scan shift simulation, flat timing, the
 BIST-workload drop analysis, the layout check and `tests/check_targets.py`. Each one's bad
