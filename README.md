@@ -26,8 +26,10 @@ passed on both tops. `signoff run --release` then passed on all three: the parti
 estimates, since the SRAMs have typical-only views.
 
 In a fresh clone of commit c4818f8, `make signoff` gave SIGNOFF PASS again on all three
-(cam-21, bpu-13, eco-6) with every figure of release 1.1, and every own check on the partition and release 1.0's top passed, and the ECO'd top's scan, BIST, flat-timing and probe checks
-(`runs/014-signoff.rst`). In that clone the partition's and release 1.0's top's runs found
+(cam-21, bpu-13, eco-6) with every figure of release 1.1 (`runs/014-signoff.rst`). Every own
+check on the partition and release 1.0's top passed there, and so did the ECO'd top's scan
+shift, BIST, flat-timing and probe checks. Its BIST-workload drop, targets and hand-off set
+were still running when the run was recorded. In that clone the partition's and release 1.0's top's runs found
 no lock to compare. A second run of the partition there passed with `lock` 3 of 3 and
 `record` 18 of 18 (cam-22), and CI passed the lock check on every configuration.
 
