@@ -18,13 +18,14 @@ second fresh clone with an empty ``HOME``.
 make signoff
 ------------
 
-``make signoff`` passed every step through the ECO'd top's sign-off. The layout steps of
+``make signoff`` passed all 28 steps (``SIGN-OFF OF BOTH LEVELS AND THE ECO PASSED``) in
+338 minutes on 15 cores, its main sign-off process peaking at 20 GB. The layout steps of
 both levels took 17 minutes, since the router replays an unchanged run. The partition's
 sign-off took 34 minutes, release 1.0's top's 116 and the ECO'd top's 106, with CI sharing
 the machine for the first 24 minutes and a second run of the partition (below) for 92
 minutes. Release 1.0's top's own checks took 28 minutes and the ECO's layout steps 6.
-When this record was written the ECO'd top's BIST-workload drop, targets and hand-off set
-were still running.
+The ECO'd top's own checks and hand-off set took 33 minutes, and its LEF equals release
+1.0's top's.
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +109,13 @@ Own checks in the same run:
      - +23.1 ps, +7.9 ps
    * - BIST-workload drop
      - partition 0.264%, top 0.517%
-     - running when recorded
+     - top 0.517%
    * - Probes
      - latency 31 cycles, reset X, map-unload
      - latency 31 cycles, reset X, map-unload on the one-map-per-camera stream
    * - ``tests/check_targets.py`` and the layout check
      - pass, top chains 811 to 812 flops, partition utilization 53.5% placed
-     - running when recorded
+     - pass, top chains 794 to 812 flops (2.2% spread)
 
 CI
 --

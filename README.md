@@ -27,9 +27,7 @@ estimates, since the SRAMs have typical-only views.
 
 In a fresh clone of commit c4818f8, `make signoff` gave SIGNOFF PASS again on all three
 (cam-21, bpu-13, eco-6) with every figure of release 1.1 (`runs/014-signoff.rst`). Every own
-check on the partition and release 1.0's top passed there, and so did the ECO'd top's scan
-shift, BIST, flat-timing and probe checks. Its BIST-workload drop, targets and hand-off set
-were still running when the run was recorded. In that clone the partition's and release 1.0's top's runs found
+check passed there on both tops. In that clone the partition's and release 1.0's top's runs found
 no lock to compare. A second run of the partition there passed with `lock` 3 of 3 and
 `record` 18 of 18 (cam-22), and CI passed the lock check on every configuration.
 
@@ -202,8 +200,8 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 with the ECO stage, hand-off views, sign-off of the partition and then of the top, and the
 own checks, then ECO 1, its sign-off and the own checks on the ECO'd top. It prints one PASS
 or FAIL line a step and fails on any failure. In a fresh clone of commit c4818f8 it took
-308 minutes on 15 cores through the ECO'd top's sign-off (run 014), with CI and a second
-sign-off run of the partition sharing the machine for part of that time.
+338 minutes on 15 cores (run 014), with CI and a second sign-off run of the partition
+sharing the machine for part of that time.
 
 The test command, which CI runs through `.ci/run`, is
 
