@@ -18,7 +18,7 @@ second fresh clone with an empty ``HOME``.
 make signoff
 ------------
 
-``make signoff`` passed all 28 steps (``SIGN-OFF OF BOTH LEVELS AND THE ECO PASSED``) in
+``make signoff`` passed all 27 steps (``SIGN-OFF OF BOTH LEVELS AND THE ECO PASSED``) in
 338 minutes on 15 cores, its main sign-off process peaking at 20 GB. The layout steps of
 both levels took 17 minutes, since the router replays an unchanged run. The partition's
 sign-off took 34 minutes, release 1.0's top's 116 and the ECO'd top's 106, with CI sharing
